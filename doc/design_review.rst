@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who worked concrete cases through it. A second review of the plan added cases
+S1 to S3. Each finding below gives the failing case, its severity, the fix now
+in the specification, and the test or run that covers it. Bench runs are named
+by their plusargs (``test=NAME`` of ``tb/loquat_duc_tb.sv``). The status column
+says whether the covering test has run and passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - With the core in reset, the ring side forwarded frames with their hop
+       count unchanged, so a frame for our ``u_band3`` (count 6) wrote node 6 of
+       the next block. Entering pass-through inside a frame also cut it.
+     - high
+     - Pass-through subtracts 13, flags frames with a count below 13 as
+       errors, and switches only between frames.
+     - ``test=core_reset`` (every frame at ``ring_tx`` checked)
+     - open
+   * - R2
+     - The slot enable was held off in reset, so registers behind
+       ``duc_clkgate`` kept their state. After full-scale DC the lossless
+       integrators settled at -31,999 for good.
+     - high
+     - Every clock gate is forced open while its domain's reset is asserted
+       (inside ``duc_clkgate``).
+     - ``test=core_reset`` (full-scale DC before, zero after, lanes return to zero)
+     - open
+   * - R3
+     - A toggle synchronizer whose sender was reset alone after an odd number
+       of frames made the receiver load a zero or stale frame.
+     - high
+     - Four-phase request and acknowledge, both sides reset to idle, each side
+       ignoring the other while that side is in reset.
+     - ``test=ring_reset``, ``test=core_reset``
+     - open
+   * - R4
+     - The kit's behavioural SRAM ORs each write into the old word and starts
+       at X, so every read is X and the bench cannot pass.
+     - high
+     - Own macro model with plain writes (``tb/fakeram7_2048x39.sv``), named as
+       the macro model in both sign-off configurations. ``ce_in`` low in reset,
+       read register loaded only in the cycle after a read.
+     - ``test=delay`` (D = 1 and 2,048 past the second lap), gate simulation
+     - open
+   * - R5
+     - The kit's recorded drop with one source point per bump, scaled to this
+       block's power density, is about 3.4%, above the 2.5% top share.
+     - high
+     - Each bump is given as source points over its 16 um pad on M9, and the
+       M8/M9 mesh is sized from the first measured grid.
+     - sign-off ``ir`` at both levels
+     - not run
+   * - R6
+     - The FIR made up the CIC's gain and droop, so a -1 dBFS tone at
+       0.2 Fs_in needed 38,930 at the FIR output and clipped.
+     - medium
+     - FIR DC gain 0.512, CIC output bits [24:9], chain gain 1.0 with its
+       ripple below 1.0, saturation counted per band.
+     - ``test=fullscale``, ``model/duc_filters.py --check``
+     - open
+   * - R7
+     - The fill counter restarted at each change of D, so trimming D by one
+       muted the stream for 5.6 us.
+     - medium
+     - The fill counter counts writes since reset only.
+     - ``test=delay`` (D changed by one on a running stream)
+     - open
+   * - R8
+     - With a time-shared FIR, an apply in the middle of a slot gave one
+       output computed half with old and half with new coefficients.
+     - medium
+     - Each node holds ``cfg_apply`` to its next slot boundary, the same cycle
+       in every stream.
+     - ``test=apply_phase`` (apply at each of the five slot phases)
+     - open
+   * - R9
+     - The lane window left out sign-off's 5% derate on the paths after the
+       lane net, about 127 ps each at SS.
+     - medium
+     - Budget [-19, -3] ps at SS and [-28, +6] ps at FF, lane-net sink skew at
+       most 6 ps, short paths after the split.
+     - per-bit lane skew report, sign-off timing of the lane ports
+     - not run
+   * - R10
+     - Sign-off holds registers on port paths within 46.5 ps of the mean clock
+       arrival, so a band register 60 ps early at FF passed the skew plan and
+       failed sign-off.
+     - medium
+     - Port registers within 40 ps of the top's mean arrival at SS, TT and FF.
+     - own skew script, sign-off ``clocks`` check
+     - not run
+   * - R11
+     - Every slot before upstream started counted as an underflow.
+     - low
+     - Underflows count only once the stream has started.
+     - ``test=underflow`` (late start, zero count)
+     - open
+   * - R12
+     - Read pins of a turned SRAM lay at the wrong end of the row.
+     - low
+     - Superseded by R13, which removed the SRAM rows.
+     - floorplan check in CI
+     - not run
+   * - R13
+     - The plan turned the SRAMs by 90 degrees. In a FinFET kit a macro can be
+       mirrored but not turned, and its M4 supply stripes would never meet the
+       M5 straps.
+     - high
+     - SRAMs stand upright (R0 or MY) at the outer ends of each column, and
+       the die becomes about 843 x 172 um.
+     - floorplan check in CI (every macro R0 or MY), sign-off ``grid``
+     - open
+   * - S1
+     - One late band sample put a stream one slot behind the other seven for
+       good, because each pop emptied the FIFO and nothing restored the
+       alignment.
+     - medium
+     - A stream starts only with two samples queued, and after an underflow
+       one late sample is dropped for each zero inserted.
+     - ``test=underflow`` (one late sample, then a real gap)
+     - open
+   * - S2
+     - Core reset during an incoming frame left the ring side's request
+       raised, so after the reset the handshake could hang or execute a stale
+       write.
+     - high
+     - The ring side withdraws its request when it sees the core reset and
+       passes that frame east, and requests again only after acknowledge is
+       low.
+     - ``test=bridge_race``
+     - open
+   * - S3
+     - Core reset cleared the east holding register while the ring side was
+       copying it, which sent an all-zero frame with count 0 to the next
+       block.
+     - high
+     - Holding registers are not reset and are loaded only while the
+       handshake is idle.
+     - ``test=bridge_race``
+     - open

@@ -1,0 +1,198 @@
+Loquat-DUC plan
+===============
+
+Loquat-DUC is the transmit digital upconverter of a 4T4R radio unit. It takes
+eight band streams (four antennas, two bands each) at 215.04 MS/s, delays each
+stream by a programmed number of samples, interpolates it by 10 with a
+droop-compensating FIR and a CIC, mixes it to its carrier with an NCO, sums the
+two bands of each antenna and drives four DAC lanes with two complex 16-bit
+samples per cycle (2.1504 GS/s). The kit is ASAP7. The block is signed off at
+SS (0.63 V, 100 C) and FF with core_clk at 930 ps (1.0753 GHz, 0.06 ps inside
+the 1.0752 GHz requirement).
+
+The register and port behaviour that verification relies on is in
+:doc:`interface`. This page covers the arithmetic, the structure, and the sizes
+and margins behind the floorplan.
+
+Levels
+------
+
+There are two levels. The partition ``duc_band`` is hardened once and placed
+eight times as ``u_band0`` to ``u_band7``. Stream s belongs to antenna s/2 and
+band s%2. The top ``loquat_duc`` holds the eight delay lines, the merge and lane
+logic of each antenna, the register ring bridges and nodes, and the eight
+partitions.
+
+Every partition input is registered at its pin and every output leaves a flop,
+so each crossing between the levels is one flop-to-flop path with a wire
+between.
+
+Data path
+---------
+
+A slot is five core_clk cycles, the time of one band sample. Every stream uses
+the same slot phase, because one slot counter per column is released by the
+same reset pipeline.
+
+Band input and delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a four-entry FIFO on its valid/ready link. A stream starts at
+the first slot boundary at which its FIFO holds at least two samples, and from
+then on pops one sample per slot. The sample queued ahead of need absorbs
+arrival jitter of up to one slot on the link. When a started stream finds its
+FIFO empty, it writes a zero sample, counts an underflow and records that it
+owes one sample. At each later pop that finds at least two samples while a
+sample is owed, the oldest sample is dropped, the next one is used, and the
+debt falls by one. This puts the stream back on its old timing after an
+upstream gap. The debt saturates at 7. A stream that has not started writes
+zero samples and counts nothing.
+
+The popped sample is protected by a Hsiao (39,32) SEC-DED code and written to
+the stream's 2048x39 SRAM at the write pointer, which advances by one every
+slot. In an earlier cycle of the same slot, the word at (write pointer - D) is
+read, with D the stream's delay from 1 to 2,048. Reading before writing means
+that D = 2,048 returns the word that is about to be replaced. A fill counter
+counts writes since reset and saturates at 2,048. While it is below D, the read
+sample is forced to zero, so an unwritten word is never used. The counter
+restarts only with the core reset, so a change of D never mutes a running
+stream. A sample written in slot m therefore reaches the partition in slot
+m + D.
+
+The word is registered at the SRAM, crosses the stream channel, and is decoded
+next to the partition's input pins. A single error is corrected and counted. A
+double error is counted and the sample is replaced by zero.
+
+The code has the 32 data bits in word[31:0] and the check bits c[6:0] in
+word[38:32]. The column of data bit i in the parity-check matrix is the i-th
+7-bit value of weight three in increasing numerical order (7, 11, 13, 14, 19,
+...), for i = 0 to 31, so data bit 31 has column 98 and the values 100, 104
+and 112 are unused. Check bit j is the XOR of the data bits whose column has bit j set. The decoder forms
+the syndrome as the stored check bits XOR the recomputed ones:
+
+============================== =================================
+syndrome                       action
+============================== =================================
+zero                           none
+equal to a data bit's column   flip that data bit, count a single
+weight one                     check bit error, data used, count a single
+any other value                count a double, sample is zero
+============================== =================================
+
+FIR
+~~~
+
+The FIR is symmetric with NTAPS taps (odd, 7 to 15, parameter, 11 planned) and
+real 16-bit coefficients h[k] = h[NTAPS-1-k]. The programmed values are the
+U = (NTAPS+1)/2 coefficients COEF0 (outer tap, h[0]) to COEF(U-1) (centre tap).
+I and Q are filtered alike. For input sample x[n]:
+
+.. math::
+
+   y[n] = \mathrm{sat}_{16}\left(\left\lfloor
+          \frac{\sum_{k=0}^{NTAPS-1} h[k]\,x[n-k] + 2^{14}}{2^{15}}
+          \right\rfloor\right)
+
+Samples before the first one after reset count as zero. Folding gives U
+products per rail and 2U per slot, so ceil(2U/5) multipliers (three at 11 taps)
+do one sample per slot. The default coefficients have a DC gain of 0.512
+(a sum of about 16,777 over all taps) and flatten the FIR and CIC passband to
+0.2 dB peak to peak up to 0.25 Fs_in. The largest passband gain stays below
+0.8, so a full-scale in-band input never clips here. The script
+``model/duc_filters.py`` derives them and writes ``rtl/duc_band_coef_pkg.sv``.
+
+CIC
+~~~
+
+The CIC is fourth order with R = 10 and M = 1, as the CIC Interpolator (fixed
+rate) reference describes in its sections "Introduction" and "Bit growth, gain
+and accumulator width". The combs run at band rate, the comb output is
+zero-stuffed, and the integrators run at 2.1504 GS/s. Growth is
+4 x ceil(log2 10) = 16 bits, so every register is 32 bits and wraps modulo
+2^32. With v the zero-stuffed comb output (v[10n] = c4[n], other samples zero):
+
+.. math::
+
+   c_1[n] = y[n] - y[n-1], \quad c_{i+1}[n] = c_i[n] - c_i[n-1]
+
+   g_1[j] = g_1[j-1] + v[j], \quad g_{i+1}[j] = g_{i+1}[j-1] + g_i[j],
+   \quad u[j] = g_4[j]
+
+Each integrator handles two samples per cycle. It keeps one state s and, for
+the pair (x0, x1), outputs s + x0 and s + x0 + x1, with s <= s + (x0 + x1). The
+pair sum is formed a stage earlier, so the loop is a single 32-bit add with its
+enable.
+
+The DC gain of an interpolating CIC is (RM)^N / R = 1,000. The output to the
+mixer is bits [24:9] of u with rounding and saturation,
+w[j] = sat16(floor((u[j] + 256) / 512)), a gain of 1.953. The FIR's 0.512 then
+makes the chain's DC gain 1.0.
+
+NCO
+~~~
+
+The NCO has a 32-bit phase accumulator that advances by 2 x FCW per cycle. The
+output pair m (samples 2m and 2m+1) uses
+
+.. math::
+
+   p_0 = acc_m + PHASE, \qquad p_1 = acc_m + FCW + PHASE
+
+with all sums modulo 2^32 and 2^32 standing for one turn. Each phase p is turned
+into sine and cosine as follows. The quadrant is q = p[31:30], the table index is
+i = p[29:22], and the fine offset is e = p[21:10] - 2048, a signed value from
+-2048 to 2047. Two quarter-wave tables of 256 entries hold
+
+.. math::
+
+   T[i] = \mathrm{round}\left(32767 \sin\frac{(i + 0.5)\pi}{512}\right), \qquad
+   P[i] = \mathrm{round}\left(\frac{\pi}{4}\, T[i]\right)
+
+and the first-order correction sin(a+b) = sin a + b cos a gives, within the
+quadrant,
+
+.. math::
+
+   s = T[i] + \left\lfloor \frac{e\,P[255-i] + 2^{18}}{2^{19}} \right\rfloor,
+   \qquad
+   c = T[255-i] - \left\lfloor \frac{e\,P[i] + 2^{18}}{2^{19}} \right\rfloor
+
+each limited to the range -32767 to 32767. The quadrant then selects
+(sin, cos) = (s, c), (c, -s), (-s, -c) or (-c, s) for q = 0, 1, 2, 3. The model
+measures the spurious-free dynamic range over a frequency sweep against the
+90 dBc target.
+
+Mixer
+~~~~~
+
+For each of the two samples of a pair, with CIC output (I, Q) and NCO output
+(sin, cos):
+
+.. math::
+
+   I' = \mathrm{sat}_{16}\left(\left\lfloor \frac{I\cos - Q\sin + 2^{14}}{2^{15}}\right\rfloor\right),
+   \qquad
+   Q' = \mathrm{sat}_{16}\left(\left\lfloor \frac{I\sin + Q\cos + 2^{14}}{2^{15}}\right\rfloor\right)
+
+That is four 16x16 multiplies per sample and eight per cycle. Each multiply is a
+hand-written three-stage pipeline: partial products and the first compression,
+the remaining compression, and the carry-propagate add.
+
+Merge and lanes
+~~~~~~~~~~~~~~~
+
+The partition output register is cycle 0. Cycle 1 registers the 17-bit sums of
+the two bands of the antenna, per sample and rail. Cycle 2 registers the
+saturated 16-bit values after the training select. Cycle 3 is the lane register
+at the pins. Latency from the partition output register to the lane pins is
+exactly three cycles on every lane, inside the four-cycle bound. The lane word
+is {s1_q, s1_i, s0_q, s0_i}, with s0 the earlier sample.
+
+Saturation counters
+~~~~~~~~~~~~~~~~~~~
+
+Each partition counts, in separate registers, the cycles in which any value
+saturated at the FIR output, the CIC output or the mixer output. Each column
+counts the cycles in which any value of its lane saturated at the merge,
+whether or not training is selected. For the FIR, a cycle means the cycle in
+which the saturated sample is produced, once per sample.
