@@ -257,7 +257,9 @@ address    name       access  function
 Resets
 ------
 
-``core_rst_n`` alone clears the whole core domain, configuration included. The
+Each reset must be held low for at least four ring_clk cycles (40 ns), so
+that the other domain's synchronizer sees it. ``core_rst_n`` alone clears the
+whole core domain, configuration included. The
 ring sides of both bridges then pass frames through, the band links are not
 ready, and the lanes carry zero. ``ring_rst_n`` alone clears the ring side of
 both bridges, and the data path runs on.

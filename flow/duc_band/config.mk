@@ -1,0 +1,70 @@
+# OpenROAD-flow-scripts settings for the band partition duc_band
+
+export DESIGN_NAME     = duc_band
+export DESIGN_NICKNAME = duc_band
+export PLATFORM        = asap7
+
+BAND_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BAND_DESIGN ?= $(BAND_ROOT)/designs/duc_band.json
+export BAND_FLOW_DIR   = $(BAND_ROOT)/flow/duc_band
+export BAND_SCRIPT_DIR = $(BAND_ROOT)/flow/scripts
+
+# Sources
+# The file list is the one in the design description, so the flow and
+# signoff always read the same RTL.
+ifeq ($(wildcard $(BAND_DESIGN)),)
+  $(error duc_band: design description $(BAND_DESIGN) not found)
+endif
+BAND_JSON = python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(BAND_DESIGN)
+export VERILOG_FILES        = $(addprefix $(BAND_ROOT)/,$(shell $(BAND_JSON) files))
+export VERILOG_INCLUDE_DIRS = $(addprefix $(BAND_ROOT)/,$(shell $(BAND_JSON) inc))
+export SDC_FILE             = $(BAND_ROOT)/constraints/duc_band.sdc
+# ORFS drops SDC_FILE after synthesis; the tree hook reads the SDC again.
+export BAND_SDC             = $(SDC_FILE)
+
+# Libraries and corners
+# LVT comes first, so flops, clock buffers and tie cells are LVT, matching
+# the LVT clock gates that the RTL instantiates.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+# The stock full-adder map and the default ABC pass give slow carry chains
+# on this kit, so both are replaced by Yosys's own arithmetic mapping.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 930
+
+# Floorplan
+# The core is sized for 58% utilization at the end of the flow. The first
+# synthesis at 930 ps gave 5,617 um2 in 43,658 cells, 4,996 of them flops.
+# The scan swap adds 0.073 um2 a flop (365 um2), and repair, clock tree and
+# hold buffers are expected to add 15% from there, so the final cell area is
+# about 6,880 um2 plus 45 um2 of tap cells, or 6,925 um2. At 58% that needs
+# 11,940 um2. With the plan's aspect of 0.62 wide to tall and both sides on
+# the 5.4 um strap pitch, the core is 86.4 x 140.4 um (16 x 26 pitches, 520
+# rows, 12,131 um2, 57.1% expected), inside a 1.08 um ring for the pins.
+export DIE_AREA           = 0 0 88.56 142.56
+export CORE_AREA          = 1.08 1.08 87.48 141.48
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+export PDN_TCL            = $(BAND_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(BAND_FLOW_DIR)/floorplan.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(BAND_FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BAND_FLOW_DIR)/report.tcl
+
+# Clock tree
+export PRE_CTS_TCL            = $(BAND_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(BAND_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0

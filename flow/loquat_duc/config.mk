@@ -1,0 +1,69 @@
+# OpenROAD-flow-scripts configuration of the top, loquat_duc
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = loquat_duc
+export DESIGN_NICKNAME = loquat_duc
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_ROOT)/build/loquat_duc
+
+# Partition views
+# The partition's own flow writes its abstract and one Liberty view per corner.
+DUC_BAND_VIEWS ?= $(PROJECT_ROOT)/build/duc_band/results/asap7/duc_band/base
+export DUC_BAND_LEF ?= $(DUC_BAND_VIEWS)/duc_band.lef
+export DUC_BAND_SLOW_LIB ?= $(DUC_BAND_VIEWS)/duc_band_slow.lib
+export DUC_BAND_FAST_LIB ?= $(DUC_BAND_VIEWS)/duc_band_fast.lib
+
+SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
+SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
+
+# Synthesis
+# duc_band and the SRAM are black boxes, taken from their Liberty views. In
+# place of the partition's own module, which would bring its parameters onto
+# a Liberty cell that has none, slang reads a port-only stub written from
+# that Liberty view (make target loquat_duc-band-stub).
+TOP_RTL_FILES := $(shell $(PYTHON_EXE) -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/duc_band.sv,$(TOP_RTL_FILES))) \
+    $(WORK_HOME)/duc_band_stub.v
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/loquat_duc.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(DUC_BAND_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(DUC_BAND_SLOW_LIB)
+export SYNTH_HIERARCHICAL = 0
+
+# Timing corners
+# The SRAM has a typical view only, which serves both corners with a wider derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(DUC_BAND_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(DUC_BAND_FAST_LIB)
+
+# Floorplan
+# The outline follows from the partition's and the SRAM's sizes.
+LOQUAT_OUTLINE := $(shell tclsh $(TOP_FLOW_DIR)/geometry.tcl $(DUC_BAND_LEF) $(SRAM_LEF))
+ifeq ($(LOQUAT_OUTLINE),)
+  $(error the outline needs $(DUC_BAND_LEF) and $(SRAM_LEF))
+endif
+export DIE_AREA = $(wordlist 1,4,$(subst ;, ,$(LOQUAT_OUTLINE)))
+export CORE_AREA = $(wordlist 5,8,$(subst ;, ,$(LOQUAT_OUTLINE)))
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+# The macro placer only finds our fixed macros, so it needs no halo of its own.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The top's own cells fill a few percent of the free area. A moderate density
+# keeps each stream's, column's and lane's logic near the pins it serves.
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,87 @@
+# Make targets of the top, loquat_duc
+
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK    := $(TOP_ROOT)/build/loquat_duc
+TOP_RESULTS := $(TOP_WORK)/results/asap7/loquat_duc/base
+TOP_STAMPS  := $(TOP_WORK)/stamps
+TOP_THREADS ?= 6
+FLOW_HOME   ?= /opt/orfs/flow
+
+# The partition's abstract and one Liberty view per corner, as its flow
+# writes them
+TOP_BAND_VIEWS ?= $(TOP_ROOT)/build/duc_band/results/asap7/duc_band/base
+TOP_BAND_VIEW_FILES = $(TOP_BAND_VIEWS)/duc_band.lef $(TOP_BAND_VIEWS)/duc_band_slow.lib \
+	$(TOP_BAND_VIEWS)/duc_band_fast.lib
+
+# The platform assigns DONT_USE_CELLS with '=', so the list has to reach ORFS
+# on its command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_ROOT)/flow/loquat_duc/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	DUC_BAND_VIEWS=$(TOP_BAND_VIEWS) \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_STAGE = $(TOP_ROOT)/flow/scripts/stage.sh
+TOP_DESIGN = $(TOP_ROOT)/design.json
+TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null))
+TOP_SETTINGS = $(TOP_ROOT)/flow/loquat_duc/config.mk $(TOP_ROOT)/flow/loquat_duc/level.mk
+
+# Stage inputs
+TOP_SYNTH_IN = $(TOP_DESIGN) $(TOP_RTL) $(TOP_ROOT)/constraints/loquat_duc.sdc $(TOP_SETTINGS) \
+	$(TOP_BAND_VIEW_FILES) $(TOP_WORK)/duc_band_stub.v
+TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) \
+	$(TOP_ROOT)/flow/loquat_duc/geometry.tcl $(TOP_ROOT)/flow/loquat_duc/macros.tcl $(TOP_ROOT)/flow/loquat_duc/pins.tcl \
+	$(TOP_ROOT)/flow/loquat_duc/pdn.tcl
+TOP_PLACE_IN = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
+	$(TOP_ROOT)/flow/loquat_duc/geometry.tcl $(TOP_ROOT)/flow/loquat_duc/report.tcl
+TOP_CTS_IN = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS)
+TOP_ROUTE_IN = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS)
+TOP_FINAL_IN = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SETTINGS)
+
+.PHONY: loquat_duc-band-stub loquat_duc-synth loquat_duc-floorplan loquat_duc-place loquat_duc-cts \
+	loquat_duc-route loquat_duc-final loquat_duc-check-floorplan
+
+# Port-only module of the partition for the top's synthesis
+loquat_duc-band-stub:
+	mkdir -p $(TOP_WORK)
+	yosys -q -p "read_liberty -lib $(TOP_BAND_VIEWS)/duc_band_slow.lib; \
+		write_verilog -blackboxes $(TOP_WORK)/duc_band_stub.v.new"
+	cmp -s $(TOP_WORK)/duc_band_stub.v.new $(TOP_WORK)/duc_band_stub.v \
+		|| mv $(TOP_WORK)/duc_band_stub.v.new $(TOP_WORK)/duc_band_stub.v
+	rm -f $(TOP_WORK)/duc_band_stub.v.new
+
+loquat_duc-synth: loquat_duc-band-stub
+	$(TOP_STAGE) $(TOP_STAMPS)/synth "$(TOP_SYNTH_IN)" \
+		"$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_RESULTS)/1_2_yosys.v" \
+		$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+loquat_duc-floorplan: loquat_duc-synth
+	$(TOP_STAGE) $(TOP_STAMPS)/floorplan "$(TOP_FLOORPLAN_IN)" \
+		"$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc" \
+		$(TOP_ORFS) do-floorplan
+
+loquat_duc-place: loquat_duc-floorplan
+	$(TOP_STAGE) $(TOP_STAMPS)/place "$(TOP_PLACE_IN)" \
+		"$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/reports/asap7/loquat_duc/base/3_top_summary.rpt" \
+		$(TOP_ORFS) do-place
+
+loquat_duc-cts: loquat_duc-place
+	$(TOP_STAGE) $(TOP_STAMPS)/cts "$(TOP_CTS_IN)" \
+		"$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
+		$(TOP_ORFS) do-cts
+
+loquat_duc-route: loquat_duc-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/route "$(TOP_ROUTE_IN)" \
+		"$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc" \
+		$(TOP_ORFS) do-route
+
+loquat_duc-final: loquat_duc-route
+	$(TOP_STAGE) $(TOP_STAMPS)/final "$(TOP_FINAL_IN)" \
+		"$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v" \
+		$(TOP_ORFS) do-finish do-gds
+
+loquat_duc-check-floorplan: loquat_duc-place
+	$(TOP_ROOT)/scripts/check_floorplan_top.sh $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,1159 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of loquat_duc against the reference model
+module loquat_duc_tb;
+
+  import duc_model_pkg::*;
+  import duc_bench_pkg::*;
+
+  // Latencies from the interface specification, in core_clk cycles
+  localparam int RESET_LATENCY = 2;
+  localparam int READY_AFTER_RELEASE = 4;
+  localparam int BOUNDARY_AFTER_RELEASE = 5;
+  localparam int POP_PHASE = 0;
+  localparam int PARTITION_LATENCY = 21;
+  localparam int MERGE_LATENCY = 3;
+  localparam int WEST_RING_EDGES = 1;
+  localparam int WEST_CORE_CYCLES = 3;
+  localparam int NODE_DELAY = 3;
+  localparam int APPLY_LATENCY = 4;
+  localparam int TRAIN_LATENCY = 3;
+
+  localparam int NTAPS = 11;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int ERROR_LIMIT = 40;
+  localparam int CHECK_FROM = 12;
+  localparam longint NEVER = 64'h1 << 60;
+
+  // Node numbers on the ring
+  function automatic int column_node(int a);
+    return 3 * a + 1;
+  endfunction
+
+  function automatic int band_node(int s);
+    return 3 * (s / 2) + 2 + s % 2;
+  endfunction
+
+  // Clocks: ring and scan edges never meet a core_clk edge
+  real core_period_ns;
+  logic core_clk;
+  logic ring_clk;
+  logic scan_clk;
+
+  initial begin
+    core_period_ns = 0.93;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #4.003;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #2.501;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // Design
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic [31:0] band_data [STREAMS];
+  logic [STREAMS-1:0] band_valid;
+  logic [STREAMS-1:0] band_ready;
+  logic [63:0] lane_data [LANES];
+  logic [LANES-1:0] lane_fclk;
+  logic [7:0] ring_rx_data;
+  logic ring_rx_sof;
+  logic [7:0] ring_tx_data;
+  logic ring_tx_sof;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  loquat_duc dut (
+    .core_clk     (core_clk),
+    .scan_clk     (scan_clk),
+    .core_rst_n   (core_rst_n),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .band0_data   (band_data[0]),
+    .band0_valid  (band_valid[0]),
+    .band0_ready  (band_ready[0]),
+    .band1_data   (band_data[1]),
+    .band1_valid  (band_valid[1]),
+    .band1_ready  (band_ready[1]),
+    .band2_data   (band_data[2]),
+    .band2_valid  (band_valid[2]),
+    .band2_ready  (band_ready[2]),
+    .band3_data   (band_data[3]),
+    .band3_valid  (band_valid[3]),
+    .band3_ready  (band_ready[3]),
+    .band4_data   (band_data[4]),
+    .band4_valid  (band_valid[4]),
+    .band4_ready  (band_ready[4]),
+    .band5_data   (band_data[5]),
+    .band5_valid  (band_valid[5]),
+    .band5_ready  (band_ready[5]),
+    .band6_data   (band_data[6]),
+    .band6_valid  (band_valid[6]),
+    .band6_ready  (band_ready[6]),
+    .band7_data   (band_data[7]),
+    .band7_valid  (band_valid[7]),
+    .band7_ready  (band_ready[7]),
+    .lane0_data   (lane_data[0]),
+    .lane1_data   (lane_data[1]),
+    .lane2_data   (lane_data[2]),
+    .lane3_data   (lane_data[3]),
+    .lane_fclk    (lane_fclk),
+    .ring_rx_data (ring_rx_data),
+    .ring_rx_sof  (ring_rx_sof),
+    .ring_tx_data (ring_tx_data),
+    .ring_tx_sof  (ring_tx_sof),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Faults
+  int errors = 0;
+  string test_name;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("BENCH MISMATCH at %0t, core cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // Core cycle count: cycle n starts at the n-th rising edge
+  longint cycle = 0;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Model state
+  duc_block_model model;
+  band_source source [STREAMS];
+  sample_t popped [STREAMS];
+  sample_t read_value [STREAMS];
+  pair_t mdata [STREAMS][64];
+  pair_t lane_expected [LANES][8];
+  bit ready_expected [STREAMS];
+
+  longint reset_zero_cycle = 0;
+  longint release_cycle = -1;
+  longint ready_from = NEVER;
+  longint first_boundary = NEVER;
+  bit model_in_reset = 1'b1;
+  bit core_held = 1'b1;
+
+  longint apply_from [$];
+  longint training_from [$];
+  longint last_apply_cycle = -1;
+  int applies_done = 0;
+
+  // Statistics
+  longint lane_words_checked = 0;
+  longint lane_words_live = 0;
+  longint ready_checks = 0;
+  longint transfers = 0;
+  longint window_start = NEVER;
+  longint window_end = NEVER;
+  longint window_samples = 0;
+  longint first_ready_cycle = -1;
+
+  function automatic int phase_of(longint c);
+    return int'(((c - first_boundary) % 5 + 5) % 5);
+  endfunction
+
+  function automatic coef_set_t default_coefs();
+    coef_set_t coef;
+    for (int k = 0; k < MAX_COEFS; k++) begin
+      logic signed [15:0] value;
+      value = duc_band_coef_pkg::default_coef(NTAPS, k);
+      coef[k] = (k < (NTAPS + 1) / 2) ? int'(value) : 0;
+    end
+    return coef;
+  endfunction
+
+  function automatic void clear_pipeline();
+    for (int s = 0; s < STREAMS; s++) begin
+      popped[s] = '0;
+      read_value[s] = '0;
+      for (int k = 0; k < 64; k++) mdata[s][k] = '0;
+    end
+    for (int a = 0; a < LANES; a++) begin
+      for (int k = 0; k < 8; k++) lane_expected[a][k] = '0;
+    end
+    apply_from.delete();
+    training_from.delete();
+  endfunction
+
+  // One core cycle, run at the falling edge: check what the rising edge
+  // launched, then step the model over the coming edge.
+  always @(negedge core_clk) core_step();
+
+  function automatic void core_step();
+    longint c;
+    bit ready_seen [STREAMS];
+    bit transfer [STREAMS];
+    sample_t pushed [STREAMS];
+
+    c = cycle;
+
+    // Core reset reaches the flops
+    if (!model_in_reset && core_held && c >= reset_zero_cycle) begin
+      model_in_reset = 1'b1;
+      model.reset();
+      clear_pipeline();
+    end
+    if (model_in_reset && !core_held && c >= first_boundary) model_in_reset = 1'b0;
+
+    // Band ready
+    for (int s = 0; s < STREAMS; s++) begin
+      ready_seen[s] = band_ready[s];
+      if (c >= CHECK_FROM && band_ready[s] !== ready_expected[s]) begin
+        fail($sformatf("band%0d_ready is %b, model %b (FIFO holds %0d)", s, band_ready[s], ready_expected[s],
+                       model.column[s / 2].fifo[s % 2].count()));
+      end
+      if (band_ready[s] === 1'b1 && first_ready_cycle < 0 && release_cycle >= 0) first_ready_cycle = c;
+    end
+    ready_checks++;
+
+    // Lanes
+    for (int a = 0; a < LANES; a++) begin
+      pair_t expected;
+      expected = (model_in_reset && c >= reset_zero_cycle) ? '0 : lane_expected[a][c % 8];
+      if (c < CHECK_FROM) continue;
+      if (lane_data[a] !== expected) begin
+        fail($sformatf("lane%0d_data is %016h, model %016h", a, lane_data[a], expected));
+      end else begin
+        if (c >= window_start && c < window_end) window_samples = window_samples + 2;
+        if (expected != '0) lane_words_live++;
+      end
+      lane_words_checked++;
+    end
+
+    // Upstream sources for the coming edge
+    for (int s = 0; s < STREAMS; s++) begin
+      bit valid;
+      valid = source[s].wants(c);
+      band_valid[s] = valid;
+      if (valid) band_data[s] = source[s].value(source[s].next_index);
+      transfer[s] = valid && ready_seen[s];
+      pushed[s] = band_data[s];
+      if (transfer[s]) begin
+        source[s].transferred();
+        transfers++;
+      end
+    end
+
+    if (!model_in_reset) begin
+      int phase;
+      phase = phase_of(c);
+
+      // Apply at the slot boundary
+      if (apply_from.size() > 0 && phase == 0 && c >= apply_from[0]) begin
+        for (int a = 0; a < LANES; a++) model.column[a].apply_delays();
+        for (int s = 0; s < STREAMS; s++) model.band[s].apply();
+        training_from.push_back(c + TRAIN_LATENCY);
+        void'(apply_from.pop_front());
+        last_apply_cycle = c;
+        applies_done++;
+      end
+
+      // Merge and training select, seen at the lane pins two cycles on
+      if (training_from.size() > 0 && c + MERGE_LATENCY - 1 >= training_from[0]) begin
+        for (int a = 0; a < LANES; a++) model.column[a].apply_training();
+        void'(training_from.pop_front());
+      end
+      for (int a = 0; a < LANES; a++) begin
+        bit saturated;
+        pair_t merged;
+        merged = merge(mdata[2 * a][(c - 1) % 64], mdata[2 * a + 1][(c - 1) % 64], saturated);
+        lane_expected[a][(c + MERGE_LATENCY - 1) % 8] = model.column[a].lane_word(merged, saturated);
+      end
+
+      // Slot work of each stream
+      for (int s = 0; s < STREAMS; s++) begin
+        duc_band_fifo fifo;
+        duc_delay_line line;
+        fifo = model.column[s / 2].fifo[s % 2];
+        line = model.column[s / 2].line[s % 2];
+        if (phase == POP_PHASE) begin
+          fifo.start_check();
+          popped[s] = fifo.pop();
+        end
+        if (phase == 0) begin
+          slot_pairs_t pairs;
+          model.band[s].slot(read_value[s], pairs);
+          for (int k = 0; k < PAIRS_PER_SLOT; k++) begin
+            mdata[s][(c - 1 + PARTITION_LATENCY + k) % 64] = pairs[k];
+          end
+        end
+        if (phase == 2) read_value[s] = line.read();
+        if (phase == 3) line.write(popped[s]);
+      end
+    end else begin
+      for (int a = 0; a < LANES; a++) lane_expected[a][(c + MERGE_LATENCY - 1) % 8] = '0;
+    end
+
+    // Pushes land after the pop of the same edge
+    for (int s = 0; s < STREAMS; s++) begin
+      if (transfer[s]) model.column[s / 2].fifo[s % 2].push(pushed[s]);
+    end
+
+    // Ring writes that take effect at the end of this cycle
+    timed_frames_at(c);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      ready_expected[s] = (c + 1 >= ready_from) && !(core_held && c + 1 >= reset_zero_cycle)
+                          && model.column[s / 2].fifo[s % 2].has_room();
+    end
+  endfunction
+
+  // Forwarded lane clocks are core_clk inverted
+  always @(posedge core_clk) begin
+    #(core_period_ns / 4.0);
+    if (cycle >= CHECK_FROM && lane_fclk !== 4'b0000) fail($sformatf("lane_fclk is %b in the high phase of core_clk", lane_fclk));
+  end
+
+  always @(negedge core_clk) begin
+    #(core_period_ns / 4.0);
+    if (cycle >= CHECK_FROM && lane_fclk !== 4'b1111) fail($sformatf("lane_fclk is %b in the low phase of core_clk", lane_fclk));
+  end
+
+  // Core reset control
+
+  task automatic assert_core_reset();
+    wait_cycles(1);
+    core_rst_n = 1'b0;
+    core_held = 1'b1;
+    reset_zero_cycle = cycle + 1 + RESET_LATENCY;
+  endtask
+
+  task automatic release_core_reset();
+    wait_cycles(1);
+    core_rst_n = 1'b1;
+    core_held = 1'b0;
+    release_cycle = cycle + 1;
+    first_ready_cycle = -1;
+    ready_from = release_cycle + READY_AFTER_RELEASE;
+    first_boundary = release_cycle + BOUNDARY_AFTER_RELEASE;
+  endtask
+
+  // Test steps run just after a falling edge, once the checks of that edge are done
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+    #0.05;
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(negedge ring_clk);
+    #0.05;
+  endtask
+
+  // Register ring: frames out on ring_rx, frames back on ring_tx
+
+  frame_record_t records [$];
+  int pending [$];
+  int transmit_queue [$];
+  int transmit_id = -1;
+  int transmit_byte = 0;
+  int timed_ids [$];
+  longint timed_cycles [$];
+  int frames_checked = 0;
+  int frames_executed = 0;
+  int frames_passed = 0;
+  int frames_lost = 0;
+  int apply_phase_seen [5];
+
+  function automatic frame_t read_frame(int node, logic [7:0] address);
+    return make_frame(8'(node), 8'h00, address, 32'h0);
+  endfunction
+
+  function automatic frame_t write_frame(int node, logic [7:0] address, logic [31:0] data);
+    return make_frame(8'(node), 8'h01, address, data);
+  endfunction
+
+  function automatic int send(frame_t frame, int outcomes = OUTCOME_EXECUTED, bit timed = 1'b0);
+    frame_record_t record;
+    record.id = records.size();
+    record.frame = frame;
+    record.outcomes = outcomes;
+    record.timed = timed;
+    record.timed_done = 1'b0;
+    record.timed_result = '0;
+    record.last_byte_time = 0;
+    records.push_back(record);
+    pending.push_back(record.id);
+    transmit_queue.push_back(record.id);
+    return record.id;
+  endfunction
+
+  // Every frame not yet out may now end another way
+  function automatic void widen_pending(int outcomes);
+    foreach (pending[k]) records[pending[k]].outcomes = records[pending[k]].outcomes | outcomes;
+  endfunction
+
+  always @(negedge ring_clk) ring_transmit();
+
+  task automatic ring_transmit();
+    if (!ring_rst_n) begin
+      ring_rx_sof = 1'b0;
+      ring_rx_data = 8'h00;
+      return;
+    end
+    if (transmit_id < 0 && transmit_queue.size() > 0) begin
+      transmit_id = transmit_queue.pop_front();
+      transmit_byte = 0;
+    end
+    if (transmit_id >= 0) begin
+      ring_rx_sof = (transmit_byte == 0);
+      ring_rx_data = records[transmit_id].frame[transmit_byte * 8 +: 8];
+      if (transmit_byte == 7) begin
+        records[transmit_id].last_byte_time = $realtime + RING_PERIOD_NS / 2.0;
+        if (records[transmit_id].timed) schedule_timed(transmit_id);
+        transmit_id = -1;
+      end else begin
+        transmit_byte++;
+      end
+    end else begin
+      ring_rx_sof = 1'b0;
+      ring_rx_data = 8'($urandom);
+    end
+  endtask
+
+  // Where a timed frame acts: the request crosses into core_clk through two
+  // flops, then the frame walks the nodes at NODE_DELAY cycles each.
+  task automatic schedule_timed(int id);
+    fork
+      begin
+        int node;
+        @(posedge ring_clk);
+        repeat (WEST_RING_EDGES) @(posedge ring_clk);
+        @(posedge core_clk);
+        @(posedge core_clk);
+        #0.001;
+        node = int'(records[id].frame[7:0]);
+        timed_ids.push_back(id);
+        timed_cycles.push_back(cycle + WEST_CORE_CYCLES + NODE_DELAY * node + 7);
+      end
+    join_none
+  endtask
+
+  function automatic void timed_frames_at(longint c);
+    for (int k = 0; k < timed_ids.size(); k++) begin
+      if (timed_cycles[k] == c) begin
+        int id;
+        bit apply;
+        id = timed_ids[k];
+        if (!model_in_reset) begin
+          records[id].timed_result = model.execute(records[id].frame, apply);
+          records[id].timed_done = 1'b1;
+          if (apply) begin
+            apply_from.push_back(c + APPLY_LATENCY);
+            apply_phase_seen[phase_of(c + APPLY_LATENCY)]++;
+          end
+        end
+        timed_ids.delete(k);
+        timed_cycles.delete(k);
+        k--;
+      end
+    end
+  endfunction
+
+  // East pins
+  logic [7:0] receive_bytes [8];
+  int receive_count = -1;
+
+  always @(negedge ring_clk) ring_receive();
+
+  int ring_reset_edges = 0;
+
+  function automatic void ring_receive();
+    if (!ring_rst_n) begin
+      receive_count = -1;
+      ring_reset_edges++;
+      if (ring_reset_edges > 2 && ring_tx_sof !== 1'b0) fail("ring_tx_sof is not low in ring reset");
+      return;
+    end
+    ring_reset_edges = 0;
+    if (ring_tx_sof === 1'b1) begin
+      if (receive_count >= 0 && receive_count < 8) fail($sformatf("frame cut after %0d bytes at ring_tx", receive_count));
+      receive_count = 0;
+    end
+    if (receive_count >= 0 && receive_count < 8) begin
+      receive_bytes[receive_count] = ring_tx_data;
+      receive_count++;
+      if (receive_count == 8) begin
+        frame_t frame;
+        for (int b = 0; b < 8; b++) frame[b * 8 +: 8] = receive_bytes[b];
+        if ($isunknown(frame)) fail($sformatf("unknown bits in a frame at ring_tx: %s", frame_text(frame)));
+        match_frame(frame);
+      end
+    end
+  endfunction
+
+  function automatic void match_frame(frame_t frame);
+    frames_checked++;
+    while (pending.size() > 0) begin
+      int id;
+      frame_t executed;
+      bit apply;
+      id = pending[0];
+      if (records[id].timed) begin
+        executed = records[id].timed_result;
+        if (!records[id].timed_done) executed = ~frame;
+      end else begin
+        executed = model.execute(records[id].frame, apply);
+      end
+      if ((records[id].outcomes & OUTCOME_EXECUTED) && frame == executed) begin
+        frames_executed++;
+        void'(pending.pop_front());
+        return;
+      end
+      if ((records[id].outcomes & OUTCOME_PASSED) && frame == pass_through(records[id].frame)) begin
+        frames_passed++;
+        void'(pending.pop_front());
+        return;
+      end
+      if (records[id].outcomes & OUTCOME_LOST) begin
+        frames_lost++;
+        void'(pending.pop_front());
+        continue;
+      end
+      fail($sformatf("frame %0d at ring_tx is %s; sent %s, model %s", id, frame_text(frame),
+                     frame_text(records[id].frame),
+                     frame_text((records[id].outcomes & OUTCOME_EXECUTED) ? executed : pass_through(records[id].frame))));
+      void'(pending.pop_front());
+      return;
+    end
+    fail($sformatf("frame at ring_tx that was never sent: %s", frame_text(frame)));
+  endfunction
+
+  // Waits until every frame sent has come back or may have been lost
+  task automatic ring_drain(int limit_ns = 20000);
+    realtime start;
+    start = $realtime;
+    while ((transmit_queue.size() > 0 || transmit_id >= 0 || pending.size() > 0) && $realtime - start < limit_ns) begin
+      bit only_lost;
+      only_lost = (transmit_queue.size() == 0 && transmit_id < 0);
+      foreach (pending[k]) if (!(records[pending[k]].outcomes & OUTCOME_LOST)) only_lost = 1'b0;
+      if (only_lost && pending.size() > 0 && $realtime - records[pending[$]].last_byte_time > 2000.0) begin
+        frames_lost = frames_lost + pending.size();
+        pending.delete();
+      end
+      ring_cycles(1);
+    end
+    if (pending.size() > 0) begin
+      fail($sformatf("%0d frames never came out at ring_tx, first %s", pending.size(),
+                     frame_text(records[pending[0]].frame)));
+      pending.delete();
+    end
+  endtask
+
+  // Register access helpers
+  task automatic ring_write(int node, logic [7:0] address, logic [31:0] data);
+    void'(send(write_frame(node, address, data)));
+  endtask
+
+  task automatic ring_read(int node, logic [7:0] address);
+    void'(send(read_frame(node, address)));
+  endtask
+
+  task automatic ring_broadcast_write(logic [7:0] address, logic [31:0] data);
+    void'(send(make_frame(8'd0, 8'h03, address, data)));
+  endtask
+
+  // APPLY with its copy cycle predicted, then wait for the copy
+  task automatic apply_config();
+    int count_before;
+    count_before = applies_done;
+    ring_drain();
+    void'(send(write_frame(0, 8'h02, 32'h1), OUTCOME_EXECUTED, 1'b1));
+    ring_drain();
+    while (applies_done == count_before) wait_cycles(1);
+  endtask
+
+  // Counters read back after the traffic that moves them has settled
+  task automatic read_stream_counters(int s);
+    ring_read(column_node(s / 2), 8'h22 + 8'(8 * (s % 2)));
+    ring_read(column_node(s / 2), 8'h23 + 8'(8 * (s % 2)));
+    ring_read(column_node(s / 2), 8'h24 + 8'(8 * (s % 2)));
+  endtask
+
+  task automatic read_band_counters(int s);
+    ring_read(band_node(s), 8'h43);
+    ring_read(band_node(s), 8'h44);
+    ring_read(band_node(s), 8'h45);
+  endtask
+
+  task automatic read_all_counters();
+    for (int s = 0; s < STREAMS; s++) begin
+      read_stream_counters(s);
+      read_band_counters(s);
+    end
+    for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h35);
+    ring_drain();
+  endtask
+
+  // Power-up: ring first, then core
+  task automatic bring_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ring_rx_sof = 1'b0;
+    ring_rx_data = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      band_valid[s] = 1'b0;
+      band_data[s] = '0;
+    end
+    reset_zero_cycle = 0;
+    wait_cycles(30);
+    ring_cycles(1);
+    ring_rst_n = 1'b1;
+    ring_cycles(4);
+    release_core_reset();
+    wait_cycles(2);
+  endtask
+
+  // Tones on every stream, well inside the band and below lane saturation
+  task automatic start_tones(real amplitude, int jitter);
+    for (int s = 0; s < STREAMS; s++) begin
+      source[s].tone(amplitude * (0.6 + 0.05 * s), 0.011 + 0.0371 * s - 0.13 * (s % 3), 0.07 * s, 16);
+      source[s].start(cycle + 1 + s % 3, jitter);
+    end
+  endtask
+
+  task automatic configure_bands(int base_delay);
+    for (int s = 0; s < STREAMS; s++) begin
+      ring_write(band_node(s), 8'h40, 32'h0B85_1EB8 * (s + 1) - 32'h3000_0000 * (s % 2));
+      ring_write(band_node(s), 8'h41, 32'h1234_5678 * s);
+      ring_write(column_node(s / 2), 8'h20 + 8'(8 * (s % 2)), 32'(base_delay + 3 * s));
+    end
+    ring_broadcast_write(8'h42, 32'h1);
+    ring_drain();
+  endtask
+
+  // Slot phase at which an APPLY whose last byte is sampled at time t reaches the nodes
+  function automatic int predicted_apply_phase(realtime last_byte_time);
+    real request_time;
+    longint seen;
+    request_time = last_byte_time + WEST_RING_EDGES * RING_PERIOD_NS;
+    seen = longint'($floor(request_time / core_period_ns + 0.5)) + 2;
+    return phase_of(seen + WEST_CORE_CYCLES + 7 + APPLY_LATENCY);
+  endfunction
+
+  // APPLY sent so that its pulse reaches the nodes at a chosen slot phase
+  task automatic apply_at_phase(int target);
+    int count_before;
+    int wait_ring;
+    count_before = applies_done;
+    ring_drain();
+    wait_ring = 0;
+    while (wait_ring < 20 && predicted_apply_phase($realtime + 85.0 + RING_PERIOD_NS * wait_ring) != target) begin
+      wait_ring++;
+    end
+    ring_cycles(wait_ring);
+    void'(send(write_frame(0, 8'h02, 32'h1), OUTCOME_EXECUTED, 1'b1));
+    ring_drain();
+    while (applies_done == count_before) wait_cycles(1);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    bring_up();
+    start_tones(16000.0, 3);
+    configure_bands(5);
+    apply_config();
+    wait_cycles(5 * 30 + 100);
+    window_start = cycle + 1;
+    wait_cycles(4000);
+    window_end = cycle + 1;
+    ring_read(0, 8'h00);
+    read_all_counters();
+    $display("checked: eight tone streams with arrival jitter, FCW, PHASE and delays 6 to 27 applied in traffic,");
+    $display("         all counters read back; steady window of %0d cycles", window_end - window_start);
+    $display("FIGURE lane_samples_per_cycle %0.3f",
+             real'(window_samples) / real'(LANES) / real'(window_end - window_start));
+  endtask
+
+  task automatic run_ring_access();
+    bring_up();
+    start_tones(12000.0, 2);
+
+    // Identity, scratch, apply and status
+    ring_read(0, 8'h00);
+    ring_write(0, 8'h01, 32'hA5C3_0F96);
+    ring_read(0, 8'h01);
+    ring_read(0, 8'h02);
+    ring_read(0, 8'h03);
+
+    // Staging readback on every node, unknown addresses inside the column map
+    for (int a = 0; a < LANES; a++) begin
+      ring_write(column_node(a), 8'h20, 32'(17 * a + 3));
+      ring_write(column_node(a), 8'h28, 32'(2047 - a));
+      ring_write(column_node(a), 8'h21, 32'h0000_2A05 + 32'(a));
+      ring_write(column_node(a), 8'h30, 32'h1);
+      ring_write(column_node(a), 8'h31, 32'h1111_0000 + 32'(a));
+      ring_write(column_node(a), 8'h32, 32'h2222_0000 + 32'(a));
+      ring_write(column_node(a), 8'h33, 32'h3333_0000 + 32'(a));
+      ring_write(column_node(a), 8'h34, 32'h4444_0000 + 32'(a));
+      for (int address = 'h20; address <= 'h35; address++) begin
+        if (address != 'h22 && address != 'h23 && address != 'h2A && address != 'h2B && address != 'h35) begin
+          ring_read(column_node(a), 8'(address));
+        end
+      end
+      ring_write(column_node(a), 8'h30, 32'h0);
+      ring_write(column_node(a), 8'h28, 32'(a + 1));
+      ring_read(column_node(a), 8'h30);
+      ring_read(column_node(a), 8'h28);
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k <= (NTAPS + 1) / 2; k++) ring_read(band_node(s), 8'h48 + 8'(k));
+      ring_write(band_node(s), 8'h40, 32'hDEAD_0000 + 32'(s));
+      ring_write(band_node(s), 8'h41, 32'h0BAD_0000 + 32'(s));
+      ring_write(band_node(s), 8'h42, 32'h1);
+      ring_write(band_node(s), 8'h49, 32'h0000_0801 + 32'(s));
+      ring_read(band_node(s), 8'h40);
+      ring_read(band_node(s), 8'h41);
+      ring_read(band_node(s), 8'h42);
+      ring_read(band_node(s), 8'h49);
+    end
+    ring_drain();
+
+    // Broadcast writes, a broadcast read and a broadcast to no register
+    ring_broadcast_write(8'h40, 32'h0246_8ACE);
+    ring_broadcast_write(8'h20, 32'h0000_0009);
+    void'(send(make_frame(8'd5, 8'h02, 8'h40, 32'h1357_9BDF)));
+    void'(send(make_frame(8'd0, 8'h03, 8'h7E, 32'h5555_AAAA)));
+    for (int s = 0; s < STREAMS; s++) ring_read(band_node(s), 8'h40);
+    for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h20);
+
+    // Errors, counts for no node, and command bits that pass unchanged
+    ring_read(0, 8'h10);
+    ring_write(0, 8'h00, 32'h1);
+    ring_write(0, 8'h03, 32'h1);
+    ring_write(column_node(2), 8'h22, 32'h1);
+    ring_write(column_node(1), 8'h35, 32'h1);
+    ring_write(band_node(6), 8'h44, 32'h1);
+    ring_read(band_node(3), 8'h20);
+    ring_write(column_node(0), 8'h40, 32'h1);
+    void'(send(make_frame(8'd13, 8'h01, 8'h01, 32'hCAFE_F00D)));
+    void'(send(make_frame(8'd200, 8'h00, 8'h00, 32'h0)));
+    void'(send(make_frame(8'd2, 8'h3C, 8'h40, 32'h0, 8'h5A)));
+    ring_read(0, 8'h01);
+    ring_drain();
+
+    // Clear-on-read counters: a gap on stream 3, saturation in partition 5
+    ring_write(band_node(5), 8'h48 + 8'((NTAPS - 1) / 2), 32'h7FFF);
+    ring_write(band_node(5), 8'h48 + 8'((NTAPS - 3) / 2), 32'h7FFF);
+    ring_write(band_node(5), 8'h40, 32'h2000_0000);
+    apply_config();
+    source[5].tone(32767.0, 0.0, 0.125, 0);
+    source[3].late[source[3].next_index + 10] = 5 * 12;
+    wait_cycles(500);
+    source[5].zero_from = source[5].next_index + 2;
+    wait_cycles(400);
+    if (model.column[1].fifo[1].underflows == 0) fail("the gap on stream 3 made no underflow in the model");
+    if (model.band[5].fir_saturations == 0 || model.band[5].cic_saturations == 0
+        || model.band[5].mixer_saturations == 0) begin
+      fail("partition 5 saturated nowhere in the model");
+    end
+    read_stream_counters(3);
+    read_band_counters(5);
+    read_stream_counters(3);
+    read_band_counters(5);
+    ring_drain();
+    $display("checked: ID, SCRATCH, APPLY and STATUS, staging readback on all nodes, default coefficients,");
+    $display("         broadcast write and read, error flags, counts for no node, clear-on-read counters");
+  endtask
+
+  task automatic run_core_reset();
+    bring_up();
+    for (int s = 0; s < STREAMS; s++) begin
+      source[s].tone(32767.0, 0.0, 0.125 * s, 0);
+      source[s].start(cycle + 1, 0);
+    end
+    wait_cycles(400);
+
+    // Frames for this block and for downstream nodes, reset in mid-traffic
+    for (int k = 0; k < 24; k++) begin
+      case (k % 6)
+        0: ring_read(0, 8'h00);
+        1: void'(send(make_frame(8'(13 + k), 8'h01, 8'h01, 32'h0)));
+        2: ring_write(0, 8'h01, 32'h0);
+        3: ring_read(band_node(k % 8), 8'h40);
+        4: void'(send(make_frame(8'(14 + 7 * k), 8'h00, 8'h40, 32'(k))));
+        default: ring_read(column_node(k % 4), 8'h20);
+      endcase
+    end
+    ring_cycles(36);
+    for (int s = 0; s < STREAMS; s++) source[s].zero_from = source[s].next_index + 1;
+    assert_core_reset();
+    widen_pending(OUTCOME_EXECUTED | OUTCOME_PASSED | OUTCOME_LOST);
+    ring_cycles(6);
+    foreach (pending[k]) begin
+      if (records[pending[k]].last_byte_time == 0) records[pending[k]].outcomes = OUTCOME_PASSED;
+    end
+    for (int k = 0; k < 6; k++) begin
+      void'(send(read_frame(k % 3, 8'h00), OUTCOME_PASSED));
+      void'(send(make_frame(8'(13 + 5 * k), 8'h01, 8'h40, 32'(k)), OUTCOME_PASSED));
+    end
+    while (transmit_queue.size() > 0 || transmit_id >= 0) ring_cycles(1);
+    ring_cycles(3);
+
+    // An access in the first cycle after the reset: band sample and ring frame
+    release_core_reset();
+    for (int s = 0; s < STREAMS; s++) source[s].retime(release_cycle);
+    ring_read(0, 8'h00);
+    ring_read(band_node(7), 8'h40);
+    wait_cycles(READY_AFTER_RELEASE + 2);
+    if (first_ready_cycle != release_cycle + READY_AFTER_RELEASE) begin
+      fail($sformatf("band ready first rose %0d cycles after release, not %0d", first_ready_cycle - release_cycle,
+                     READY_AFTER_RELEASE));
+    end
+    wait_cycles(600);
+    for (int s = 0; s < STREAMS; s++) begin
+      source[s].tone(12000.0, 0.03 * (s + 1), 0.1 * s, 0);
+      source[s].zero_from = 1 << 30;
+    end
+    wait_cycles(500);
+    ring_drain();
+    read_all_counters();
+    $display("checked: lanes through a core reset with full-scale DC before and zero after, then tones;");
+    $display("         ready first high %0d cycles after release; %0d frames executed, %0d passed through,",
+             first_ready_cycle - release_cycle, frames_executed, frames_passed);
+    $display("         %0d lost in the core", frames_lost);
+  endtask
+
+  task automatic run_ring_reset();
+    bring_up();
+    start_tones(16000.0, 2);
+    configure_bands(3);
+    apply_config();
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int k = 0; k < 6; k++) begin
+        case (k % 3)
+          0: ring_read(0, 8'h00);
+          1: ring_write(0, 8'h01, model.control.scratch);
+          default: void'(send(make_frame(8'(13 + k + offset), 8'h00, 8'h00, 32'(k))));
+        endcase
+      end
+      ring_cycles(17 + offset);
+      ring_rst_n = 1'b0;
+      model.control.ring_reset_seen = 1'b1;
+      widen_pending(OUTCOME_LOST);
+      transmit_queue.delete();
+      transmit_id = -1;
+      ring_cycles(3);
+
+      // An access in the first ring cycle after the reset
+      ring_rst_n = 1'b1;
+      ring_read(0, 8'h03);
+      ring_read(0, 8'h03);
+      ring_write(0, 8'h01, 32'h1000 + 32'(offset));
+      ring_read(0, 8'h01);
+      ring_drain();
+    end
+    read_all_counters();
+    $display("checked: ring reset at eight offsets across frames in flight, an access in the first ring cycle");
+    $display("         after each, STATUS, lanes unchanged; %0d frames executed, %0d lost", frames_executed,
+             frames_lost);
+  endtask
+
+  task automatic run_delay();
+    bring_up();
+    start_tones(16000.0, 1);
+    ring_write(column_node(0), 8'h28, 32'd2047);
+    ring_write(column_node(1), 8'h20, 32'd2046);
+    ring_write(column_node(1), 8'h28, 32'd99);
+    ring_write(column_node(2), 8'h20, 32'd1);
+    ring_write(column_node(2), 8'h28, 32'd1023);
+    ring_write(column_node(3), 8'h20, 32'd1500);
+    ring_write(column_node(3), 8'h28, 32'd7);
+    apply_config();
+    wait_cycles(5 * 2200);
+
+    // One sample longer, then one shorter, on running streams
+    ring_write(column_node(1), 8'h28, 32'd100);
+    ring_write(column_node(3), 8'h28, 32'd6);
+    apply_config();
+    wait_cycles(400);
+    ring_write(column_node(1), 8'h28, 32'd99);
+    ring_write(column_node(3), 8'h28, 32'd7);
+    apply_config();
+    while (cycle < release_cycle + 5 * (2 * DLINE_WORDS + 100)) wait_cycles(100);
+    read_all_counters();
+    $display("checked: D = 1, 2, 8, 100, 1024, 1501, 2047 and 2048 up to slot %0d, past the second lap,",
+             (cycle - release_cycle) / 5);
+    $display("         D changed by one in both directions on running streams");
+  endtask
+
+  task automatic run_ecc();
+    bring_up();
+    start_tones(16000.0, 2);
+    ring_write(column_node(1), 8'h20, 32'd4);
+    ring_write(column_node(2), 8'h28, 32'd11);
+    apply_config();
+    wait_cycles(300);
+    for (int step = 0; step < 8; step++) begin
+      int a;
+      int i;
+      logic [31:0] inject;
+      a = step % 4;
+      i = (step / 4 + step) % 2;
+      case (step)
+        0: inject = 32'h0000_0045;
+        1: inject = 32'h0000_0060;
+        2: inject = 32'h0000_4243;
+        3: inject = 32'h0000_6446;
+        4: inject = 32'h0000_6E5F;
+        5: inject = 32'h0000_006D;
+        6: inject = 32'h0000_0040;
+        default: inject = 32'h0000_4C1F;
+      endcase
+      void'(send(write_frame(column_node(a), 8'h21 + 8'(8 * i), inject), OUTCOME_EXECUTED, 1'b1));
+      ring_drain();
+      wait_cycles(150);
+      ring_read(column_node(a), 8'h21 + 8'(8 * i));
+      read_stream_counters(2 * a + i);
+      read_stream_counters(2 * a + i);
+      ring_drain();
+    end
+    read_all_counters();
+    $display("checked: single data and check bit errors corrected and counted, double errors zeroed and");
+    $display("         counted, bit numbers above 38 ignored, injection enables cleared after use");
+  endtask
+
+  task automatic expect_underflows(int expected, string when);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (model.column[s / 2].fifo[s % 2].underflows != expected) begin
+        fail($sformatf("%s: the model counts %0d underflows on stream %0d, the case needs %0d", when,
+                       model.column[s / 2].fifo[s % 2].underflows, s, expected));
+      end
+      read_stream_counters(s);
+    end
+    ring_drain();
+  endtask
+
+  task automatic run_underflow();
+    bring_up();
+    for (int s = 0; s < STREAMS; s++) source[s].tone(16000.0, 0.021 * (s + 1), 0.05 * s, 0);
+
+    // Late start on every stream, staggered
+    for (int s = 0; s < STREAMS; s++) source[s].start(cycle + 300 + 37 * s, 0);
+    wait_cycles(1000);
+    expect_underflows(0, "late start");
+
+    // One sample a slot late on every stream
+    for (int s = 0; s < STREAMS; s++) source[s].late[source[s].next_index + 10 + s] = 5;
+    wait_cycles(300);
+    expect_underflows(0, "one sample one slot late");
+
+    // A real gap of one slot on every stream
+    for (int s = 0; s < STREAMS; s++) source[s].late[source[s].next_index + 10 + s] = 10;
+    wait_cycles(300);
+    expect_underflows(1, "one sample two slots late");
+
+    // Longer gaps that end with a full FIFO
+    source[2].late[source[2].next_index + 5] = 31;
+    source[6].late[source[6].next_index + 5] = 52;
+    wait_cycles(400);
+    read_stream_counters(2);
+    read_stream_counters(6);
+    ring_drain();
+    $display("checked: late start counts nothing, a sample one slot late counts nothing and shifts nothing,");
+    $display("         a gap counts once and realigns by catch-up, longer gaps against a full FIFO");
+  endtask
+
+  task automatic expect_no_saturation(string when);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (model.band[s].fir_saturations + model.band[s].cic_saturations + model.band[s].mixer_saturations != 0) begin
+        fail($sformatf("%s: the model saturates partition %0d (FIR %0d, CIC %0d, mixer %0d)", when, s,
+                       model.band[s].fir_saturations, model.band[s].cic_saturations,
+                       model.band[s].mixer_saturations));
+      end
+      read_band_counters(s);
+    end
+    ring_drain();
+  endtask
+
+  task automatic run_fullscale();
+    real tones [STREAMS];
+    bring_up();
+    tones = '{0.0, 0.2, -0.2, 0.25, -0.25, 0.2, 0.25, 0.0};
+    for (int s = 0; s < STREAMS; s++) begin
+      source[s].tone(32767.0, tones[s], 0.11 * s, 64);
+      source[s].start(cycle + 1, 0);
+      ring_write(band_node(s), 8'h40, 32'h0800_0000 * (s + 1));
+    end
+    ring_broadcast_write(8'h42, 32'h1);
+    apply_config();
+    wait_cycles(5 * 120);
+    expect_no_saturation("onset");
+    wait_cycles(5 * 150);
+    expect_no_saturation("steady state");
+    $display("checked: full-scale complex tones at DC, 0.2 and 0.25 Fs_in in both directions, no partition");
+    $display("         saturation; lane saturation counted as the model predicts");
+  endtask
+
+  task automatic run_training();
+    longint first;
+    bring_up();
+    start_tones(32000.0, 2);
+    for (int a = 0; a < LANES; a++) begin
+      ring_write(column_node(a), 8'h31, 32'hA0A0_0000 + 32'(a));
+      ring_write(column_node(a), 8'h32, 32'hA1A1_0000 + 32'(a));
+      ring_write(column_node(a), 8'h33, 32'hB0B0_0000 + 32'(a));
+      ring_write(column_node(a), 8'h34, 32'hB1B1_0000 + 32'(a));
+      ring_write(column_node(a), 8'h30, 32'h1);
+    end
+    apply_config();
+
+    // The first training word on each lane is A, then B and A alternate
+    first = -1;
+    for (int n = 0; n < 48; n++) begin
+      for (int a = 0; a < LANES; a++) begin
+        pair_t word_a;
+        pair_t word_b;
+        word_a = {32'hA1A1_0000 + 32'(a), 32'hA0A0_0000 + 32'(a)};
+        word_b = {32'hB1B1_0000 + 32'(a), 32'hB0B0_0000 + 32'(a)};
+        if (first < 0 && a == 0 && lane_data[0] === word_a) first = cycle;
+        if (first < 0 && lane_data[a] === word_b) fail($sformatf("lane%0d starts training with word B", a));
+        if (first >= 0 && lane_data[a] !== (((cycle - first) % 2 == 0) ? word_a : word_b)) begin
+          fail($sformatf("lane%0d training word %0d is %016h", a, cycle - first, lane_data[a]));
+        end
+      end
+      wait_cycles(1);
+    end
+    if (first < 0) fail("no training word A on lane 0");
+    wait_cycles(300);
+    for (int a = 0; a < LANES; a++) ring_write(column_node(a), 8'h30, 32'h0);
+    apply_config();
+    wait_cycles(300);
+    for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h35);
+    ring_drain();
+    $display("checked: training words A and B on every lane %0d cycles after the copy, A first, then data",
+             first - last_apply_cycle + 0);
+  endtask
+
+  task automatic run_apply_phase();
+    bring_up();
+    start_tones(16000.0, 2);
+    configure_bands(2);
+    apply_config();
+    for (int p = 0; p < 5; p++) apply_phase_seen[p] = 0;
+    for (int round = 0; round < 7; round++) begin
+      for (int k = 0; k < (NTAPS + 1) / 2; k++) begin
+        ring_broadcast_write(8'h48 + 8'(k), 32'((k * 2311 + round * 977) % 9000 - 2000));
+      end
+      ring_broadcast_write(8'h40, 32'h0777_0000 * (round + 1));
+      ring_broadcast_write(8'h41, 32'h3100_0000 * round);
+      ring_broadcast_write(8'h42, 32'(round < 5 ? 1 : 0));
+      apply_at_phase(round % 5);
+      wait_cycles(100);
+    end
+    for (int p = 0; p < 5; p++) begin
+      if (apply_phase_seen[p] == 0) fail($sformatf("no apply reached the nodes at slot phase %0d", p));
+    end
+    $display("checked: coefficients, FCW and PHASE applied with the pulse at slot phases 0 to 4");
+    $display("         (%0d, %0d, %0d, %0d, %0d times), the last two without zeroing the phase accumulator",
+             apply_phase_seen[0], apply_phase_seen[1], apply_phase_seen[2], apply_phase_seen[3],
+             apply_phase_seen[4]);
+  endtask
+
+  task automatic run_bridge_race();
+    bring_up();
+    start_tones(16000.0, 1);
+
+    // Core reset falling while a frame's bytes arrive at ring_rx
+    for (int offset = 0; offset < 10; offset++) begin
+      ring_read(0, 8'h00);
+      ring_read(band_node(offset % 8), 8'h40);
+      void'(send(make_frame(8'(20 + offset), 8'h00, 8'h41, 32'h0)));
+      ring_cycles(8 + offset);
+      assert_core_reset();
+      widen_pending(OUTCOME_EXECUTED | OUTCOME_PASSED | OUTCOME_LOST);
+      ring_cycles(12);
+      release_core_reset();
+      for (int s = 0; s < STREAMS; s++) source[s].retime(release_cycle);
+      ring_drain();
+      ring_read(0, 8'h00);
+      ring_read(band_node(7 - offset % 8), 8'h40);
+      ring_drain();
+    end
+
+    // Core reset falling as the east bridge hands a frame over
+    for (int offset = 0; offset < 16; offset++) begin
+      ring_read(0, 8'h00);
+      while (transmit_queue.size() > 0 || transmit_id >= 0) ring_cycles(1);
+      ring_cycles(1);
+      wait_cycles(36 + 3 * offset);
+      assert_core_reset();
+      widen_pending(OUTCOME_EXECUTED | OUTCOME_PASSED | OUTCOME_LOST);
+      ring_cycles(10);
+      release_core_reset();
+      for (int s = 0; s < STREAMS; s++) source[s].retime(release_cycle);
+      ring_drain();
+      ring_read(0, 8'h00);
+      ring_read(band_node(offset % 8), 8'h41);
+      ring_drain();
+    end
+    $display("checked: core reset across the arrival of a frame and across the east hand-over; no hang,");
+    $display("         no invented frame; %0d executed, %0d passed through, %0d lost", frames_executed,
+             frames_passed, frames_lost);
+  endtask
+
+  // Watchdog
+  initial begin
+    #200000;
+    $display("BENCH FAIL: watchdog at %0t ns, core cycle %0d", $realtime, cycle);
+    $finish;
+  end
+
+  initial begin
+    int faults;
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    faults = model_selfcheck();
+    if (faults != 0) fail($sformatf("reference model self-check found %0d faults", faults));
+    model = new(NTAPS, default_coefs());
+    for (int s = 0; s < STREAMS; s++) source[s] = new(s);
+    clear_pipeline();
+    for (int s = 0; s < STREAMS; s++) ready_expected[s] = 1'b0;
+
+    case (test_name)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring_access": run_ring_access();
+      "delay": run_delay();
+      "ecc": run_ecc();
+      "underflow": run_underflow();
+      "fullscale": run_fullscale();
+      "training": run_training();
+      "apply_phase": run_apply_phase();
+      "bridge_race": run_bridge_race();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    ring_drain();
+
+    $display("test %s: %0d lane words compared (%0d nonzero), %0d ready cycles, %0d band transfers,",
+             test_name, lane_words_checked, lane_words_live, ready_checks, transfers);
+    $display("         %0d frames checked at ring_tx, %0d model applies", frames_checked, applies_done);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d mismatches", errors);
+    $finish;
+  end
+
+endmodule
