@@ -92,7 +92,8 @@
   "spec": "doc/plan.rst",
   "model": "model/duc_model_pkg.sv",
   "macros": [
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "duc_band"
   ],
   "platform": "asap7",
   "flow": {

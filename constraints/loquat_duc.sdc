@@ -54,11 +54,6 @@ set_case_analysis 0 [get_ports test_mode]
 if {$mode eq "func"} {
     # scan_en is held low outside scan test.
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    # The flow times the scan multiplexers' data inputs at core_clk for hold
-    # repair. scan_en itself only changes with the clocks stopped between shift
-    # and capture, so its own paths are left out.
-    set_false_path -from [get_ports scan_en]
 }
 
 # Port electrical environment
@@ -112,16 +107,30 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 # Handshake crossing, bounded above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
+# Scan enable
+# The flow leaves scan_en free, so that the scan multiplexers' data inputs
+# are timed at core_clk and the shift paths get their hold repair. Its own
+# paths then get the whole cycle, which buffers its fanout like any other net.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}
+
 # Scan ports
 # In functional operation scan_in is ignored behind scan_en and scan_out
-# repeats the last register of a chain, which nothing outside reads. They are
-# timed like the band links.
+# repeats the last register of a chain, which nothing outside reads. The port
+# delays complete the port list. The paths themselves cross the whole strip
+# and are timed at scan_clk in the shift mode, so they are left out here.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 420.0 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 420.0 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+# Scan input, used only in shift.
+set_false_path -from $scan_inputs
+# Scan output, used only in shift.
+set_false_path -to $scan_outputs
 
 # Resets
 # Both resets are asserted asynchronously and released through a synchronizer

@@ -266,3 +266,41 @@ both bridges, and the data path runs on.
 
 Every clock gate is forced open while its domain's reset is asserted, so every
 gated register receives its synchronous reset.
+
+The reset timing below counts rising edges of the domain's clock. Edge 0 is
+the first edge that samples the reset pin high, and edge A the first that
+samples it low. "After edge k" means the cycle that edge k starts.
+
+============================================================ ===============
+event                                                        edge
+============================================================ ===============
+band ready low, lanes zero, after core reset is asserted      after A + 2
+column logic leaves reset, first slot phase 0                 after 4
+``band<s>_ready`` first 1                                     after 4
+first band transfer possible                                  5
+first pop (phase 1 of the first slot)                         6
+first ``s_valid`` at the partition pins                       after 8
+partitions leave reset                                        after 5
+first ``ring_rx_sof`` accepted after ring reset                2
+============================================================ ===============
+
+A frame whose ``sof`` arrives at ring edges 0 or 1 after the ring reset is
+ignored as a whole, because the ring side is still in reset then.
+
+Latencies
+---------
+
+========================================================================= =========
+path                                                                      cycles
+========================================================================= =========
+``s_valid`` at a partition pin to the first output pair of that slot at
+``m_data``                                                                21
+partition output register to lane pins                                     3
+one ring node, byte in to byte out                                         3
+========================================================================= =========
+
+An apply reaches every node in the same cycle, a fixed number of cycles after
+the APPLY write takes effect at the control node, and is taken at the node's
+next slot boundary. The lane sends the first training word A in place of the
+lane word that carries the partitions' output of the boundary cycle, so A is at
+the pins three cycles after the boundary.

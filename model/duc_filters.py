@@ -56,7 +56,7 @@ def cosine_basis(ntaps, band):
 
 
 def cic_gain(freq):
-    # Relative to the DC gain of 1,000; the limit at f = 0 is 1
+    # Relative to the DC gain of 1,000, so 1 at f = 0
     freq = np.asarray(freq, dtype=float)
     num = np.sin(np.pi * freq)
     den = CIC_RATE * np.sin(np.pi * freq / CIC_RATE)

@@ -1,4 +1,8 @@
-// Bit-true reference model of Loquat-DUC, one class or function per unit
+// Bit-true reference model of Loquat-DUC. Every unit is a function or a class
+// that takes samples and returns samples, so a partition bench can use
+// duc_band_model on its own: reset, register writes, apply between slots, and
+// one slot() call per band sample for the five output pairs of that slot.
+// Cycle timing (slot phases, latencies, ring crossings) stays with the caller.
 package duc_model_pkg;
 
   // Sizes
@@ -22,7 +26,6 @@ package duc_model_pkg;
   typedef logic [63:0] frame_t;
 
   typedef int coef_set_t [MAX_COEFS];
-  typedef int pair_values_t [PAIRS_PER_SLOT];
   typedef pair_t slot_pairs_t [PAIRS_PER_SLOT];
 
   // Sample fields
@@ -126,7 +129,8 @@ package duc_model_pkg;
     return ECC_DOUBLE;
   endfunction
 
-  // Bits flipped by an ECC_INJECT value; numbers above 38 flip nothing
+  // Bits flipped by an ECC_INJECT value; numbers above 38 flip nothing, and
+  // the same number twice flips that bit once
   function automatic logic [38:0] inject_mask(logic [31:0] inject);
     logic [38:0] mask;
     mask = '0;
@@ -292,6 +296,8 @@ package duc_model_pkg;
       history_q[0] = sample_q(value);
       sum_i = 0;
       sum_q = 0;
+      // Plain assignments on purpose: Verilator 5.046 returned wrong sums for
+      // "+=" with a method call on the right-hand side in this loop.
       for (int k = 0; k < ntaps; k++) begin
         longint h;
         h = longint'(tap(coef, k));
@@ -347,6 +353,17 @@ package duc_model_pkg;
     value = round_shift(longint'(u), 9);
     saturated = exceeds16(value);
     return sat16(value);
+  endfunction
+
+  // Reset values of COEF0 to COEF(U-1), from the generated coefficient package
+  function automatic coef_set_t default_coefs(int ntaps);
+    coef_set_t coef;
+    for (int k = 0; k < MAX_COEFS; k++) begin
+      logic signed [15:0] value;
+      value = duc_band_coef_pkg::default_coef(ntaps, k);
+      coef[k] = (k < (ntaps + 1) / 2) ? int'(value) : 0;
+    end
+    return coef;
   endfunction
 
   // Band partition: FIR, CIC, NCO and mixer with its registers
@@ -415,7 +432,8 @@ package duc_model_pkg;
       cic_q.clear();
     endfunction
 
-    // Staging to active, between two slots; the next slot is the first new one
+    // Staging to active, between two slots; the next slot is the first new one.
+    // Without zeroing, the first new pair starts from the old FCW's last step.
     function void apply();
       fcw = fcw_staging;
       phase = phase_staging;
@@ -797,12 +815,12 @@ package duc_model_pkg;
       return band[2 * ((node - 1) / 3) + (node - 1) % 3 - 1].read_register(address, value);
     endfunction
 
-    function access_e node_write(int node, logic [7:0] address, logic [31:0] value, inout bit apply);
+    function access_e node_write(int node, logic [7:0] address, logic [31:0] value, inout bit apply_requested);
       bit requested;
       access_e result;
       if (node == 0) begin
         result = control.write_register(address, value, requested);
-        apply |= requested;
+        apply_requested = apply_requested | requested;
         return result;
       end
       if ((node - 1) % 3 == 0) return column[(node - 1) / 3].write_register(address, value);
@@ -829,8 +847,8 @@ package duc_model_pkg;
       return !(address >= 8'h43 && address <= 8'h45);
     endfunction
 
-    // A frame through all thirteen nodes; apply is set by an APPLY write
-    function frame_t execute(frame_t frame, output bit apply);
+    // A frame through all thirteen nodes; apply_requested is set by an APPLY write
+    function frame_t execute(frame_t frame, output bit apply_requested);
       frame_t result;
       logic [7:0] hops;
       logic [7:0] command;
@@ -839,7 +857,7 @@ package duc_model_pkg;
       bit broadcast;
 
       result = frame;
-      apply = 1'b0;
+      apply_requested = 1'b0;
       hops = frame_hops(frame);
       command = frame_command(frame);
       address = frame_address(frame);
@@ -849,12 +867,12 @@ package duc_model_pkg;
       for (int node = 0; node < NODES; node++) begin
         if (broadcast) begin
           if (write && node_writable(node, address)) begin
-            void'(node_write(node, address, frame_data(frame), apply));
+            void'(node_write(node, address, frame_data(frame), apply_requested));
             result[8 + CMD_ACK] = 1'b1;
           end
         end else if (hops == 8'd0) begin
           if (write) begin
-            if (node_write(node, address, frame_data(frame), apply) == ACCESS_DONE) begin
+            if (node_write(node, address, frame_data(frame), apply_requested) == ACCESS_DONE) begin
               result[8 + CMD_ACK] = 1'b1;
             end else begin
               result[8 + CMD_ERROR] = 1'b1;

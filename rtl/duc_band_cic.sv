@@ -1,9 +1,8 @@
 // Fourth-order CIC interpolator by 10, two output samples per cycle.
-// The combs run once per slot on the gated slot clock, and their output enters
-// the integrators as the first sample of the slot's first pair. The ten
-// zero-stuffed samples of a slot are the five pairs that follow, and each
-// integrator stage takes one cycle per pair. The output is bits [24:9] with
-// rounding and saturation.
+// The combs run once per slot on the gated slot clock. Their output enters the
+// integrators as the first sample of the slot's first pair, and the other nine
+// samples of the slot are zero. Each integrator stage takes one cycle per pair,
+// and the output is bits [24:9] with rounding and saturation.
 module duc_band_cic (
   input  logic               clk,
   input  logic               slot_clk,

@@ -1,8 +1,8 @@
 // Numerically controlled oscillator for two phases per cycle.
 // The accumulator steps by 2 x FCW each cycle and gives the pair's phases
-// acc + PHASE and acc + FCW + PHASE. A new FCW, PHASE or zeroing reaches the
-// accumulator nine cycles after the slot boundary of its apply, which is when
-// the pair built from that boundary's sample enters the phase adders.
+// acc + PHASE and acc + FCW + PHASE. A new FCW, PHASE or zeroing takes effect
+// in the tenth cycle after the slot boundary of its apply, when the first pair
+// built from that boundary's sample reaches the phase adders.
 module duc_band_nco (
   input  logic               clk,
   input  logic               slot_clk,

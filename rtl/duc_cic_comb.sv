@@ -6,31 +6,32 @@ module duc_cic_comb (
   output logic signed [19:0] difference
 );
 
-  // Each comb grows by one bit, so no register needs the full 32 bits.
-  // Two combs share a clock edge, which puts comb 2 and comb 4 one slot
-  // apart and keeps every path to a single three-input add.
+  // Each comb grows by one bit, so no register needs the full 32 bits. The
+  // second difference is y - (2 y_prev - y_prev2), so the bracket is kept as a
+  // register and comb 2 is a single subtract after the FIR's saturation. Combs
+  // 3 and 4 follow the same way from comb 2, with 2 c2_prev - c2_prev2 kept.
   logic signed [15:0] sample_prev;
-  logic signed [16:0] comb1_prev;
+  logic signed [17:0] sample_trend;
   logic signed [17:0] comb2;
   logic signed [17:0] comb2_prev;
-  logic signed [18:0] comb3_prev;
+  logic signed [19:0] comb2_trend;
 
   always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       sample_prev <= '0;
-      comb1_prev <= '0;
+      sample_trend <= '0;
       comb2 <= '0;
       comb2_prev <= '0;
-      comb3_prev <= '0;
+      comb2_trend <= '0;
     end else begin
       sample_prev <= sample;
-      comb1_prev <= 17'(sample) - 17'(sample_prev);
-      comb2 <= 18'(sample) - 18'(sample_prev) - 18'(comb1_prev);
+      sample_trend <= {sample[15], sample, 1'b0} - 18'(sample_prev);
+      comb2 <= 18'(sample) - sample_trend;
       comb2_prev <= comb2;
-      comb3_prev <= 19'(comb2) - 19'(comb2_prev);
+      comb2_trend <= {comb2[17], comb2, 1'b0} - 20'(comb2_prev);
     end
   end
 
-  assign difference = 20'(comb2) - 20'(comb2_prev) - 20'(comb3_prev);
+  assign difference = 20'(comb2) - comb2_trend;
 
 endmodule

@@ -81,38 +81,37 @@ module duc_mul #(
     end
   end
 
-  // Rows at their weights; each negation's +1 goes into a free bit of the next row
-  wire [ROWS-1:0][WIDTH-1:0] rows;
+  // Rows at their weights; each negation's +1 goes into a free bit of the next row.
+  // The tree keeps one net per row and level, ROWS slots per level, and the
+  // slots past a level's row count stay zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [WIDTH-1:0] tree [(LEVELS+1)*ROWS];
+  logic [WIDTH-1:0] stage1_rows [ROWS];
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign rows[0] = {partial[0][ROW_WIDTH-1] ? CORRECTION_HIGH : CORRECTION_HIGH_PLUS_ONE, partial[0][ROW_WIDTH-2:0]};
+  assign tree[0] = {partial[0][ROW_WIDTH-1] ? CORRECTION_HIGH : CORRECTION_HIGH_PLUS_ONE, partial[0][ROW_WIDTH-2:0]};
 
   for (genvar digit = 1; digit < DIGITS; digit++) begin : g_row
-    assign rows[digit] = WIDTH'({~partial[digit][ROW_WIDTH-1], partial[digit][ROW_WIDTH-2:0], 1'b0, negate[digit-1]})
+    assign tree[digit] = WIDTH'({~partial[digit][ROW_WIDTH-1], partial[digit][ROW_WIDTH-2:0], 1'b0, negate[digit-1]})
                          << (2 * digit - 2);
   end
 
-  assign rows[DIGITS] = WIDTH'(negate[DIGITS-1]) << (2 * DIGITS - 2);
+  assign tree[DIGITS] = WIDTH'(negate[DIGITS-1]) << (2 * DIGITS - 2);
 
-  // Carry-save levels, with the stage 1 register after FIRST_LEVELS of them.
-  // Every level has ROWS slots, and the slots past its row count stay zero.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
-  logic [ROWS-1:0][WIDTH-1:0] stage1_rows;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign tree[0] = rows;
-
+  // Carry-save levels, with the stage 1 register after FIRST_LEVELS of them
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int COUNT = rows_after(ROWS, level);
     localparam int GROUPS = COUNT / 3;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [ROWS-1:0][WIDTH-1:0] source;
-    /* verilator lint_on UNUSEDSIGNAL */
+    localparam int BASE = level * ROWS;
+    localparam int NEXT = (level + 1) * ROWS;
+    wire [WIDTH-1:0] source [COUNT];
 
-    if (level == FIRST_LEVELS) begin : g_registered
-      assign source = stage1_rows;
-    end else begin : g_direct
-      assign source = tree[level];
+    for (genvar row = 0; row < COUNT; row++) begin : g_source
+      if (level == FIRST_LEVELS) begin : g_registered
+        assign source[row] = stage1_rows[row];
+      end else begin : g_direct
+        assign source[row] = tree[BASE+row];
+      end
     end
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -121,21 +120,23 @@ module duc_mul #(
       assign majority = (source[3*group][WIDTH-2:0] & source[3*group+1][WIDTH-2:0])
                       | (source[3*group][WIDTH-2:0] & source[3*group+2][WIDTH-2:0])
                       | (source[3*group+1][WIDTH-2:0] & source[3*group+2][WIDTH-2:0]);
-      assign tree[level+1][2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
-      assign tree[level+1][2*group+1] = {majority, 1'b0};
+      assign tree[NEXT+2*group] = source[3*group] ^ source[3*group+1] ^ source[3*group+2];
+      assign tree[NEXT+2*group+1] = {majority, 1'b0};
     end
 
     for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : g_pass
-      assign tree[level+1][row-GROUPS] = source[row];
+      assign tree[NEXT+row-GROUPS] = source[row];
     end
 
     for (genvar row = COUNT - GROUPS; row < ROWS; row++) begin : g_empty
-      assign tree[level+1][row] = '0;
+      assign tree[NEXT+row] = '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_rows <= tree[FIRST_LEVELS];
+    for (int row = 0; row < ROWS; row++) begin
+      stage1_rows[row] <= tree[FIRST_LEVELS*ROWS+row];
+    end
   end
 
   // Stage 2 register, then the carry-propagate add
@@ -143,8 +144,8 @@ module duc_mul #(
   logic [WIDTH-1:0] carry_row;
 
   always_ff @(posedge clk) begin
-    sum_row <= tree[LEVELS][0];
-    carry_row <= tree[LEVELS][1];
+    sum_row <= tree[LEVELS*ROWS];
+    carry_row <= tree[LEVELS*ROWS+1];
   end
 
   always_ff @(posedge clk) begin

@@ -143,7 +143,8 @@ module duc_band_tb;
     SOURCE_EXTREME,
     SOURCE_DC,
     SOURCE_TONE,
-    SOURCE_IMPULSE
+    SOURCE_IMPULSE,
+    SOURCE_EDGE
   } source_e;
 
   source_e source = SOURCE_ZERO;
@@ -164,9 +165,24 @@ module duc_band_tb;
     case ($urandom_range(5, 0))
       0: return 32767;
       1: return -32768;
-      2: return -32767;
-      3: return 0;
+      2: return 32766;
+      3: return -32767;
+      4: return 0;
       default: return random_range(-32768, 32767);
+    endcase
+  endfunction
+
+  // Values next to the FIR rounding step when the centre tap is 1
+  function automatic int edge_value();
+    case ($urandom_range(7, 0))
+      0: return 16383;
+      1: return -16385;
+      2: return 16384;
+      3: return -16384;
+      4: return -16383;
+      5: return 16385;
+      6: return 32767;
+      default: return -32768;
     endcase
   endfunction
 
@@ -193,6 +209,7 @@ module duc_band_tb;
                             $rtoi(tone_amplitude * envelope * $sin(angle)));
       end
       SOURCE_IMPULSE: value = source_index == 0 ? make_sample(dc_i, dc_q) : '0;
+      SOURCE_EDGE: value = make_sample(edge_value(), edge_value());
       default: value = '0;
     endcase
     source_index++;
@@ -626,6 +643,7 @@ module duc_band_tb;
 
   // Defaults, then a new frequency and phase, then new coefficients, on random data
   task automatic test_basic();
+    coef_set_t edge_taps;
     for (int k = 0; k <= COEFS; k++) read_register(ADDR_COEF + 8'(k));
     read_register(ADDR_FCW);
     read_register(ADDR_PHASE);
@@ -652,6 +670,29 @@ module duc_band_tb;
     dc_i = 32767;
     dc_q = -32768;
     run_slots(12);
+
+    // Rounding edges. At these two phases the sine, then the cosine,
+    // correction sits exactly half a step below its rounding point.
+    write_register(ADDR_FCW, 32'h0);
+    write_register(ADDR_PHASE, 32'h02CA_2400);
+    wait_ring();
+    apply_and_settle(3);
+    set_source(SOURCE_DC);
+    dc_i = 20000;
+    dc_q = -12000;
+    run_slots(12);
+    write_register(ADDR_PHASE, 32'h3332_EC00);
+    wait_ring();
+    apply_and_settle(1);
+    run_slots(6);
+
+    // A centre tap of 1 puts the FIR sum right at its rounding step
+    for (int k = 0; k < MAX_COEFS; k++) edge_taps[k] = k == COEFS - 1 ? 1 : 0;
+    write_coefficients(edge_taps);
+    wait_ring();
+    apply_and_settle(0);
+    set_source(SOURCE_EDGE);
+    run_slots(30);
     set_source(SOURCE_ZERO);
     check_counters();
   endtask
@@ -672,7 +713,7 @@ module duc_band_tb;
       run_slots(3);
     end
 
-    // Two pulses before one boundary copy once; the NCO restarts from zero
+    // Two pulses before one boundary copy once, and the NCO restarts from zero
     write_register(ADDR_NCO_CTRL, 32'h1);
     write_register(ADDR_FCW, 32'h4000_0001);
     wait_ring();

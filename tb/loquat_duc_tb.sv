@@ -6,22 +6,25 @@ module loquat_duc_tb;
   import duc_model_pkg::*;
   import duc_bench_pkg::*;
 
-  // Latencies from the interface specification, in core_clk cycles
-  localparam int RESET_LATENCY = 2;
-  localparam int READY_AFTER_RELEASE = 4;
-  localparam int BOUNDARY_AFTER_RELEASE = 5;
-  localparam int POP_PHASE = 0;
-  localparam int PARTITION_LATENCY = 21;
-  localparam int MERGE_LATENCY = 3;
-  localparam int WEST_RING_EDGES = 1;
-  localparam int WEST_CORE_CYCLES = 3;
+  // Latencies at the pins, in core_clk cycles unless named otherwise. Cycle R
+  // is the first rising edge that samples core_rst_n high, cycle A the first
+  // that samples it low, and b a slot boundary (phase 0).
+  localparam int RESET_LATENCY = 2;           // lanes zero and ready low from A + 2
+  localparam int READY_AFTER_RELEASE = 4;     // band ready may first be high in R + 4
+  localparam int BOUNDARY_AFTER_RELEASE = 5;  // first slot boundary R + 5
+  localparam int POP_PHASE = 0;               // the pop is decided in the boundary cycle
+  localparam int PARTITION_LATENCY = 21;      // s_valid (b - 1) to the slot's first pair at m_data
+  localparam int MERGE_LATENCY = 3;           // m_data to the lane pins
+  localparam int WEST_RING_EDGES = 1;         // ring_clk edges from the last byte to the request
+  localparam int WEST_CORE_CYCLES = 3;        // request seen by the core to byte 0 at the control node
   localparam int NODE_DELAY = 3;
-  localparam int APPLY_LATENCY = 4;
-  localparam int TRAIN_LATENCY = 3;
+  localparam int APPLY_LATENCY = 4;           // APPLY written to the earliest copy cycle
+  localparam int TRAIN_LATENCY = 3;           // copy cycle to the first training word at the pins
 
   localparam int NTAPS = 11;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int ERROR_LIMIT = 40;
+  localparam int STOP_AFTER = 400;
   localparam int CHECK_FROM = 12;
   localparam longint NEVER = 64'h1 << 60;
 
@@ -128,6 +131,10 @@ module loquat_duc_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= ERROR_LIMIT) $display("BENCH MISMATCH at %0t, core cycle %0d: %s", $realtime, cycle, text);
+    if (errors == STOP_AFTER) begin
+      $display("BENCH FAIL: stopped after %0d mismatches", errors);
+      $finish;
+    end
   endfunction
 
   // Core cycle count: cycle n starts at the n-th rising edge
@@ -167,17 +174,7 @@ module loquat_duc_tb;
   longint first_ready_cycle = -1;
 
   function automatic int phase_of(longint c);
-    return int'(((c - first_boundary) % 5 + 5) % 5);
-  endfunction
-
-  function automatic coef_set_t default_coefs();
-    coef_set_t coef;
-    for (int k = 0; k < MAX_COEFS; k++) begin
-      logic signed [15:0] value;
-      value = duc_band_coef_pkg::default_coef(NTAPS, k);
-      coef[k] = (k < (NTAPS + 1) / 2) ? int'(value) : 0;
-    end
-    return coef;
+    return int'(((c - first_boundary) % SLOT_CYCLES + SLOT_CYCLES) % SLOT_CYCLES);
   endfunction
 
   function automatic void clear_pipeline();
@@ -366,6 +363,7 @@ module loquat_duc_tb;
   int transmit_byte = 0;
   int timed_ids [$];
   longint timed_cycles [$];
+  realtime ring_progress_time = 0;
   int frames_checked = 0;
   int frames_executed = 0;
   int frames_passed = 0;
@@ -413,6 +411,7 @@ module loquat_duc_tb;
       transmit_byte = 0;
     end
     if (transmit_id >= 0) begin
+      ring_progress_time = $realtime;
       ring_rx_sof = (transmit_byte == 0);
       ring_rx_data = records[transmit_id].frame[transmit_byte * 8 +: 8];
       if (transmit_byte == 7) begin
@@ -501,6 +500,7 @@ module loquat_duc_tb;
 
   function automatic void match_frame(frame_t frame);
     frames_checked++;
+    ring_progress_time = $realtime;
     while (pending.size() > 0) begin
       int id;
       frame_t executed;
@@ -536,11 +536,13 @@ module loquat_duc_tb;
     fail($sformatf("frame at ring_tx that was never sent: %s", frame_text(frame)));
   endfunction
 
-  // Waits until every frame sent has come back or may have been lost
-  task automatic ring_drain(int limit_ns = 20000);
-    realtime start;
-    start = $realtime;
-    while ((transmit_queue.size() > 0 || transmit_id >= 0 || pending.size() > 0) && $realtime - start < limit_ns) begin
+  // Waits until every frame sent has come back or may have been lost; fails
+  // when the ring makes no progress for limit_ns
+
+  task automatic ring_drain(int limit_ns = 4000);
+    ring_progress_time = $realtime;
+    while ((transmit_queue.size() > 0 || transmit_id >= 0 || pending.size() > 0)
+           && $realtime - ring_progress_time < limit_ns) begin
       bit only_lost;
       only_lost = (transmit_queue.size() == 0 && transmit_id < 0);
       foreach (pending[k]) if (!(records[pending[k]].outcomes & OUTCOME_LOST)) only_lost = 1'b0;
@@ -852,6 +854,11 @@ module loquat_duc_tb;
       ring_rst_n = 1'b0;
       model.control.ring_reset_seen = 1'b1;
       widen_pending(OUTCOME_LOST);
+      foreach (transmit_queue[k]) begin
+        int unsent [$];
+        unsent = pending.find_first_index(id) with (id == transmit_queue[k]);
+        if (unsent.size() > 0) pending.delete(unsent[0]);
+      end
       transmit_queue.delete();
       transmit_id = -1;
       ring_cycles(3);
@@ -866,7 +873,7 @@ module loquat_duc_tb;
     end
     read_all_counters();
     $display("checked: ring reset at eight offsets across frames in flight, an access in the first ring cycle");
-    $display("         after each, STATUS, lanes unchanged; %0d frames executed, %0d lost", frames_executed,
+    $display("         after each, STATUS, lanes unchanged; %0d frames executed, %0d cut or dropped", frames_executed,
              frames_lost);
   endtask
 
@@ -1008,42 +1015,53 @@ module loquat_duc_tb;
 
   task automatic run_training();
     longint first;
+    longint waited;
+    pair_t word_a [LANES];
+    pair_t word_b [LANES];
     bring_up();
     start_tones(32000.0, 2);
     for (int a = 0; a < LANES; a++) begin
-      ring_write(column_node(a), 8'h31, 32'hA0A0_0000 + 32'(a));
-      ring_write(column_node(a), 8'h32, 32'hA1A1_0000 + 32'(a));
-      ring_write(column_node(a), 8'h33, 32'hB0B0_0000 + 32'(a));
-      ring_write(column_node(a), 8'h34, 32'hB1B1_0000 + 32'(a));
+      word_a[a] = {32'hA1A1_0000 + 32'(a), 32'hA0A0_0000 + 32'(a)};
+      word_b[a] = {32'hB1B1_0000 + 32'(a), 32'hB0B0_0000 + 32'(a)};
+      ring_write(column_node(a), 8'h31, word_a[a][31:0]);
+      ring_write(column_node(a), 8'h32, word_a[a][63:32]);
+      ring_write(column_node(a), 8'h33, word_b[a][31:0]);
+      ring_write(column_node(a), 8'h34, word_b[a][63:32]);
       ring_write(column_node(a), 8'h30, 32'h1);
     end
-    apply_config();
+    ring_drain();
+    void'(send(write_frame(0, 8'h02, 32'h1), OUTCOME_EXECUTED, 1'b1));
 
     // The first training word on each lane is A, then B and A alternate
-    first = -1;
+    waited = 0;
+    while (lane_data[0] !== word_a[0] && lane_data[0] !== word_b[0] && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    first = cycle - last_apply_cycle;
     for (int n = 0; n < 48; n++) begin
       for (int a = 0; a < LANES; a++) begin
-        pair_t word_a;
-        pair_t word_b;
-        word_a = {32'hA1A1_0000 + 32'(a), 32'hA0A0_0000 + 32'(a)};
-        word_b = {32'hB1B1_0000 + 32'(a), 32'hB0B0_0000 + 32'(a)};
-        if (first < 0 && a == 0 && lane_data[0] === word_a) first = cycle;
-        if (first < 0 && lane_data[a] === word_b) fail($sformatf("lane%0d starts training with word B", a));
-        if (first >= 0 && lane_data[a] !== (((cycle - first) % 2 == 0) ? word_a : word_b)) begin
-          fail($sformatf("lane%0d training word %0d is %016h", a, cycle - first, lane_data[a]));
+        if (lane_data[a] !== ((n % 2 == 0) ? word_a[a] : word_b[a])) begin
+          fail($sformatf("lane%0d training word %0d is %016h", a, n, lane_data[a]));
         end
       end
       wait_cycles(1);
     end
-    if (first < 0) fail("no training word A on lane 0");
+    ring_drain();
     wait_cycles(300);
     for (int a = 0; a < LANES; a++) ring_write(column_node(a), 8'h30, 32'h0);
     apply_config();
     wait_cycles(300);
+
+    // Saturation counted during training too, read once the lanes are quiet
+    for (int s = 0; s < STREAMS; s++) source[s].amplitude = 8000.0;
+    wait_cycles(300);
     for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h35);
     ring_drain();
-    $display("checked: training words A and B on every lane %0d cycles after the copy, A first, then data",
-             first - last_apply_cycle + 0);
+    for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h35);
+    ring_drain();
+    $display("checked: training words A and B on every lane from %0d cycles after the copy, A first, then data",
+             first);
   endtask
 
   task automatic run_apply_phase();
@@ -1116,7 +1134,7 @@ module loquat_duc_tb;
   // Watchdog
   initial begin
     #200000;
-    $display("BENCH FAIL: watchdog at %0t ns, core cycle %0d", $realtime, cycle);
+    $display("BENCH FAIL: watchdog at %0t, core cycle %0d", $realtime, cycle);
     $finish;
   end
 
@@ -1126,7 +1144,7 @@ module loquat_duc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     faults = model_selfcheck();
     if (faults != 0) fail($sformatf("reference model self-check found %0d faults", faults));
-    model = new(NTAPS, default_coefs());
+    model = new(NTAPS, default_coefs(NTAPS));
     for (int s = 0; s < STREAMS; s++) source[s] = new(s);
     clear_pipeline();
     for (int s = 0; s < STREAMS; s++) ready_expected[s] = 1'b0;

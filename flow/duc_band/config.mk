@@ -42,14 +42,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 930
 # Floorplan
 # The core is sized for 58% utilization at the end of the flow. The first
 # synthesis at 930 ps gave 5,617 um2 in 43,658 cells, 4,996 of them flops.
-# The scan swap adds 0.073 um2 a flop (365 um2), and repair, clock tree and
-# hold buffers are expected to add 15% from there, so the final cell area is
-# about 6,880 um2 plus 45 um2 of tap cells, or 6,925 um2. At 58% that needs
-# 11,940 um2. With the plan's aspect of 0.62 wide to tall and both sides on
-# the 5.4 um strap pitch, the core is 86.4 x 140.4 um (16 x 26 pitches, 520
-# rows, 12,131 um2, 57.1% expected), inside a 1.08 um ring for the pins.
-export DIE_AREA           = 0 0 88.56 142.56
-export CORE_AREA          = 1.08 1.08 87.48 141.48
+# The scan swap adds 0.073 um2 a flop, and the first placement, with the
+# ABC buffers removed again, held 5,851 um2 with taps. Clock tree, hold
+# buffers for the 4,996 scan paths and timing repair are expected to add
+# about 7%, which gives 6,260 um2 and a core of 10,800 um2 at 58%. With the
+# plan's aspect of about 0.62 wide to tall and both sides on the 5.4 um
+# strap pitch, the core is 81.0 x 135.0 um (15 x 25 pitches, 500 rows,
+# 10,935 um2, 53.5% placed and 57% expected at the end), inside a 1.08 um
+# ring for the pins.
+export DIE_AREA           = 0 0 83.16 137.16
+export CORE_AREA          = 1.08 1.08 82.08 136.08
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 export IO_PLACER_H        = M4

@@ -100,8 +100,8 @@ if {[llength $unplaced]} {
 source $::env(BAND_SCRIPT_DIR)/scan_swap.tcl
 
 # Expected final utilization
-# Cell area grows by about 15% from here through repair, tree and hold
-# buffers, and the core was sized for 58% at the end.
+# Repair first removes most of the ABC buffers counted here, then the tree,
+# hold buffers and timing repair add about 7%.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -109,4 +109,4 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 puts [format "floorplan: cell area %.0f um2 with scan, core %.0f um2, %.1f%% now, %.1f%% expected at the end" \
-    $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] [expr {115.0 * $cell_area / $core_area}]]
+    $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] [expr {107.0 * $cell_area / $core_area}]]

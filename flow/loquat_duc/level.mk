@@ -8,8 +8,9 @@ TOP_THREADS ?= 6
 FLOW_HOME   ?= /opt/orfs/flow
 
 # The partition's abstract and one Liberty view per corner, as its flow
-# writes them
+# writes them. Views from elsewhere need TOP_BAND_TARGET set empty.
 TOP_BAND_VIEWS ?= $(TOP_ROOT)/build/duc_band/results/asap7/duc_band/base
+TOP_BAND_TARGET ?= duc_band-abstract
 TOP_BAND_VIEW_FILES = $(TOP_BAND_VIEWS)/duc_band.lef $(TOP_BAND_VIEWS)/duc_band_slow.lib \
 	$(TOP_BAND_VIEWS)/duc_band_fast.lib
 
@@ -27,7 +28,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_STAGE = $(TOP_ROOT)/flow/scripts/stage.sh
 TOP_DESIGN = $(TOP_ROOT)/design.json
 TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null))
-TOP_SETTINGS = $(TOP_ROOT)/flow/loquat_duc/config.mk $(TOP_ROOT)/flow/loquat_duc/level.mk
+# stage.sh hashes the settings on the ORFS command line itself.
+TOP_SETTINGS = $(TOP_ROOT)/flow/loquat_duc/config.mk
 
 # Stage inputs
 TOP_SYNTH_IN = $(TOP_DESIGN) $(TOP_RTL) $(TOP_ROOT)/constraints/loquat_duc.sdc $(TOP_SETTINGS) \
@@ -45,7 +47,7 @@ TOP_FINAL_IN = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SETTI
 	loquat_duc-route loquat_duc-final loquat_duc-check-floorplan
 
 # Port-only module of the partition for the top's synthesis
-loquat_duc-band-stub:
+loquat_duc-band-stub: $(TOP_BAND_TARGET)
 	mkdir -p $(TOP_WORK)
 	yosys -q -p "read_liberty -lib $(TOP_BAND_VIEWS)/duc_band_slow.lib; \
 		write_verilog -blackboxes $(TOP_WORK)/duc_band_stub.v.new"

@@ -21,17 +21,22 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # top needs about 2.9 mA per 1,000 um2 at 2 W/mm2 and 0.7 V. A pair every
 # 10.8 um gives each M7 strap 10.8 x 50 um of load between the M8 straps
 # of its net, 1.5 mA, which loses about 7 mV over the 25 um it runs at
-# 0.74 ohm/um (0.544 um wide). It also leaves 90% of M7 to signals.
+# 0.74 ohm/um (0.544 um wide). It also leaves 90% of M7 to signals. These
+# widths are first estimates, to be set from the first measured drop.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
 # M8/M9 mesh
-# Each rail's bumps sit on a 50 um grid, the two rails 25 um apart. The M9
-# straps run under the bump columns and the M8 straps under the bump rows,
-# one pair every 50 um, so no point is more than 25 um along a strap from a
-# bump of its rail. At 1.6 um a strap carries each bump's 8 mA with about
-# 5 mV of drop.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+# Each rail's bumps sit on a 50 um grid, VDD at 25 + 50k um and VSS at 50k um
+# from the die origin, the two rails 25 um apart. The M9 straps run under the
+# bump columns and the M8 straps under the bump rows, so no point is more
+# than 25 um along a strap from a bump of its rail. At 1.6 um a strap carries
+# each bump's 8 mA with about 5 mV of drop. Strap offsets count from the core
+# origin, and a strap's offset is its centre.
+set core [[ord::get_db_block] getCoreArea]
+set first_column [expr {25.0 - [ord::dbu_to_microns [$core xMin]]}]
+set first_row [expr {25.0 - [ord::dbu_to_microns [$core yMin]]}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $first_row -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $first_column -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -25,14 +25,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set area [expr {[um [$box dx]] * [um [$box dy]]}]
+    set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
     if {[string match "TAPCELL*" [$master getName]]} {
         incr tap_cells
         continue
     }
     incr own_cells
     set own_area [expr {$own_area + $area}]
-    lappend cells_in [list [um [$box xCenter]] [um [$box yCenter]] $area]
+    lappend cells_in [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $area]
 }
 say $report [format "own cells: %d, %.0f um2 (taps and end caps %d)" $own_cells $own_area $tap_cells]
 
@@ -94,25 +94,31 @@ foreach corner {slow fast} {
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
         [worst_slack -corner $corner -min]]
 }
-set inner [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-set inner_worst ""
-foreach path $inner {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {![string match "lane*" $endpoint]} {
-        set inner_worst [get_property $path slack]
+set ranked {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ranked [list [get_property $path slack] $path]
+}
+set ranked [lsort -real -index 0 $ranked]
+set inner_worst "none"
+foreach entry $ranked {
+    lassign $entry slack path
+    if {![string match "lane*" [get_full_name [get_property $path endpoint]]]} {
+        set inner_worst [format "%.1f" $slack]
         break
     }
 }
 say $report "slow: setup wns without the lane ports $inner_worst ps"
 
-say $report "ten worst setup paths at slow (slack ps, start, end):"
+say $report "ten worst setup paths at slow, lane ports aside (slack ps, start, end):"
 set shown 0
-foreach path $inner {
-    if {$shown == 10} {
-        break
+foreach entry $ranked {
+    lassign $entry slack path
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[string match "lane*" $endpoint] || $shown == 10} {
+        continue
     }
-    say $report [format "  %8.1f  %s -> %s" [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    say $report [format "  %8.1f  %s -> %s" $slack [get_full_name [get_property $path startpoint]] $endpoint]
     incr shown
 }
 close $report
