@@ -145,7 +145,7 @@ i = p[29:22], and the fine offset is e = p[21:10] - 2048, a signed value from
 
 .. math::
 
-   T[i] = \mathrm{round}\left(32767 \sin\frac{(i + 0.5)\pi}{512}\right), \qquad
+   T[i] = \mathrm{round}\left(32766 \sin\frac{(i + 0.5)\pi}{512}\right), \qquad
    P[i] = \mathrm{round}\left(\frac{\pi}{4}\, T[i]\right)
 
 and the first-order correction sin(a+b) = sin a + b cos a gives, within the
@@ -157,7 +157,9 @@ quadrant,
    \qquad
    c = T[255-i] - \left\lfloor \frac{e\,P[i] + 2^{18}}{2^{19}} \right\rfloor
 
-each limited to the range -32767 to 32767. The quadrant then selects
+each limited to the range -32767 to 32767. The table peaks at 32766 rather
+than 32767, so the corrected magnitude stays below 32767.5 and a full-scale
+input at any angle cannot drive the mixer output to 32768. The quadrant then selects
 (sin, cos) = (s, c), (c, -s), (-s, -c) or (-c, s) for q = 0, 1, 2, 3. The model
 measures the spurious-free dynamic range over a frequency sweep against the
 90 dBc target.

@@ -175,8 +175,12 @@ def refine(real):
 
 # NCO
 
+# The table peaks at 32766, not 32767: with the first-order correction the
+# NCO magnitude then stays below 32767.5, and a full-scale input at any angle
+# cannot push the mixer output to 32768.
+NCO_AMPLITUDE = 32766
 INDEX = np.arange(256)
-SINE = np.round(32767 * np.sin((INDEX + 0.5) * np.pi / 512)).astype(np.int64)
+SINE = np.round(NCO_AMPLITUDE * np.sin((INDEX + 0.5) * np.pi / 512)).astype(np.int64)
 SLOPE = np.round(np.pi / 4 * SINE).astype(np.int64)
 
 

@@ -150,7 +150,7 @@ package duc_model_pkg;
     pi = 3.14159265358979323846;
     for (int i = 0; i < 256; i++) begin
       real sine;
-      sine = 32767.0 * $sin((real'(i) + 0.5) * pi / 512.0);
+      sine = 32766.0 * $sin((real'(i) + 0.5) * pi / 512.0);
       nco_sine_table[i] = $rtoi(sine + 0.5);
       nco_slope_table[i] = $rtoi(pi / 4.0 * real'(nco_sine_table[i]) + 0.5);
     end
@@ -930,13 +930,13 @@ package duc_model_pkg;
 
     // NCO at zero, a quarter and half a turn
     nco_sincos(32'h0000_0000, sine, cosine);
-    faults = faults + selfcheck_item(sine == 0 && cosine == 32767, "NCO at phase 0");
+    faults = faults + selfcheck_item(sine == 0 && cosine == 32766, "NCO at phase 0");
     nco_sincos(32'h4000_0000, sine, cosine);
-    faults = faults + selfcheck_item(sine == 32767 && cosine == 0, "NCO at a quarter turn");
+    faults = faults + selfcheck_item(sine == 32766 && cosine == 0, "NCO at a quarter turn");
     nco_sincos(32'h8000_0000, sine, cosine);
-    faults = faults + selfcheck_item(sine == 0 && cosine == -32767, "NCO at half a turn");
-    faults = faults + selfcheck_item(nco_sine_entry(0) == 101 && nco_sine_entry(255) == 32767, "sine table");
-    faults = faults + selfcheck_item(nco_slope_entry(0) == 79 && nco_slope_entry(255) == 25735, "slope table");
+    faults = faults + selfcheck_item(sine == 0 && cosine == -32766, "NCO at half a turn");
+    faults = faults + selfcheck_item(nco_sine_entry(0) == 101 && nco_sine_entry(255) == 32766, "sine table");
+    faults = faults + selfcheck_item(nco_slope_entry(0) == 79 && nco_slope_entry(255) == 25734, "slope table");
 
     // FIR impulse of -2^15 on I and 2^14 on Q returns the taps
     fir = new(11);
