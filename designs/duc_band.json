@@ -39,7 +39,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=apply",
+      "+test=ring",
+      "+test=saturation",
+      "+test=counter_limit",
+      "+test=tones",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -290,14 +290,22 @@ ignored as a whole, because the ring side is still in reset then.
 Latencies
 ---------
 
+Latencies count edges from the edge that registers an input to the edge
+that launches the result.
+
 ========================================================================= =========
-path                                                                      cycles
+path                                                                      edges
 ========================================================================= =========
-``s_valid`` at a partition pin to the first output pair of that slot at
-``m_data``                                                                21
-partition output register to lane pins                                     3
+``s_valid`` registered at a partition pin to the first output pair of
+that slot launched on ``m_data``                                          21
+partition output register to lane pins                                    3
 one ring node, byte in to byte out                                         3
+``cfg_apply`` registered at a partition pin to the boundary decision       1
 ========================================================================= =========
+
+A ``cfg_apply`` registered by the same edge as ``s_valid`` is taken in that
+slot's boundary. ``m_data`` is zero during the partition's reset and for three
+cycles after it.
 
 An apply reaches every node in the same cycle, a fixed number of cycles after
 the APPLY write takes effect at the control node, and is taken at the node's

@@ -82,8 +82,10 @@ any other value                count a double, sample is zero
 FIR
 ~~~
 
-The FIR is symmetric with NTAPS taps (odd, 7 to 15, parameter, 11 planned) and
-real 16-bit coefficients h[k] = h[NTAPS-1-k]. The programmed values are the
+The FIR is symmetric with NTAPS taps and real 16-bit coefficients
+h[k] = h[NTAPS-1-k]. NTAPS is a parameter (odd, 7 to 15). It was planned at 11
+and is set to 7, the value that comes nearest the planned partition size (see
+Sizes and margins). The programmed values are the
 U = (NTAPS+1)/2 coefficients COEF0 (outer tap, h[0]) to COEF(U-1) (centre tap).
 I and Q are filtered alike. For input sample x[n]:
 
@@ -100,6 +102,25 @@ do one sample per slot. The default coefficients have a DC gain of 0.512
 0.2 dB peak to peak up to 0.25 Fs_in. The largest passband gain stays below
 0.8, so a full-scale in-band input never clips here. The script
 ``model/duc_filters.py`` derives them and writes ``rtl/duc_band_coef_pkg.sv``.
+It also keeps the chain's passband gain at or below its DC gain of 1.0, because
+any ripple above 1.0 would let a full-scale tone saturate the CIC output.
+
+These figures were printed by ``model/duc_filters.py --check``:
+
+===== ================================ ========= ========== ========= =========
+taps  COEF0 to COEF(U-1)               DC gain   ripple     FIR peak  FIR gain
+                                                 (dB p-p)             above
+                                                                      0.35 Fs_in
+===== ================================ ========= ========== ========= =========
+7     262 229 -4816 25427              0.511993  0.160      0.762     1.068
+11    91 -922 3095 -5421 3561 15969    0.511993  0.160      0.762     0.687
+===== ================================ ========= ========== ========= =========
+
+Note that with 7 taps the FIR gain rises to 1.07 above 0.35 Fs_in, outside the
+passband, so a full-scale tone there can saturate the FIR and is counted. A
+full-scale DC step with no ramp also overshoots through the FIR and saturates
+the CIC output for 11 cycles. Full-scale complex tones at DC, 0.2 Fs_in and
+0.25 Fs_in with a short onset do not saturate anywhere.
 
 CIC
 ~~~
@@ -160,9 +181,10 @@ quadrant,
 each limited to the range -32767 to 32767. The table peaks at 32766 rather
 than 32767, so the corrected magnitude stays below 32767.5 and a full-scale
 input at any angle cannot drive the mixer output to 32768. The quadrant then selects
-(sin, cos) = (s, c), (c, -s), (-s, -c) or (-c, s) for q = 0, 1, 2, 3. The model
-measures the spurious-free dynamic range over a frequency sweep against the
-90 dBc target.
+(sin, cos) = (s, c), (c, -s), (-s, -c) or (-c, s) for q = 0, 1, 2, 3. Over a
+sweep of 36 frequency words the worst spurious-free dynamic range is 96.2 dBc
+(at FCW 0xE6666666), against the 90 dBc target, as printed by
+``model/duc_filters.py --check``.
 
 Mixer
 ~~~~~

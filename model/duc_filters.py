@@ -18,7 +18,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 PACKAGE = ROOT / "rtl" / "duc_band_coef_pkg.sv"
 
 NTAPS_RANGE = range(7, 16, 2)
-NTAPS_PLANNED = 11
+NTAPS_PLANNED = 7
 DC_SUM = round(0.512 * 32768)
 CIC_ORDER = 4
 CIC_RATE = 10

@@ -4,7 +4,7 @@
 // boundary, and everything after the CIC combs runs every cycle on a pair of
 // output samples.
 module duc_band #(
-  parameter int NTAPS = 11
+  parameter int NTAPS = 7
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

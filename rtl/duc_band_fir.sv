@@ -6,7 +6,7 @@
 // finished sample in the second boundary cycle after its own, where the
 // rounded and saturated result goes straight to the CIC combs.
 module duc_band_fir #(
-  parameter int NTAPS = 11,
+  parameter int NTAPS = 7,
   localparam int U = (NTAPS + 1) / 2
 ) (
   input  logic                clk,

@@ -2,7 +2,7 @@
 // Writes land in staging. An apply is held to the next slot boundary and
 // copies staging to active at the end of that cycle, on the slot clock.
 module duc_band_regs #(
-  parameter int NTAPS = 11,
+  parameter int NTAPS = 7,
   localparam int U = (NTAPS + 1) / 2
 ) (
   input  logic                clk,

@@ -31,8 +31,8 @@ module duc_ring_node (
   logic [2:0]  stage2_index;
 
   logic        frame_continues;
-  logic        next_active;
-  logic [2:0]  next_index;
+  logic        address_byte;
+  logic [7:0]  address_hold;
 
   logic        frame_here;
   logic        write_pending;
@@ -54,32 +54,32 @@ module duc_ring_node (
   logic [7:0]  read_out;
   logic [7:0]  next_out;
 
-  // Byte position of the incoming byte
-  assign frame_continues = stage1_active & (stage1_index != 3'd7);
-  assign next_active = in_sof | frame_continues;
-  assign next_index = in_sof ? 3'd0 : stage1_index + 3'd1;
-
-  // Stage 1
+  // Stage 1 is a plain register of the ring input, so the pins of a
+  // partition go straight into flops. The byte position of stage 1 follows
+  // from its sof and the position held in stage 2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_sof <= 1'b0;
-      stage1_active <= 1'b0;
     end else begin
       stage1_sof <= in_sof;
-      stage1_active <= next_active;
     end
   end
 
   always_ff @(posedge clk) begin
     stage1_data <= in_data;
-    stage1_index <= next_index;
   end
 
-  // The address gets its own copy of stage 1, because it must stay put until
-  // the write at byte 7.
+  assign frame_continues = stage2_active & (stage2_index != 3'd7);
+  assign stage1_active = stage1_sof | frame_continues;
+  assign stage1_index = stage1_sof ? 3'd0 : stage2_index + 3'd1;
+
+  // The address is held from byte 2 in stage 1 until the write at byte 7.
+  assign address_byte = stage1_active & (stage1_index == 3'd2);
+  assign reg_address = address_byte ? stage1_data : address_hold;
+
   always_ff @(posedge clk) begin
-    if (next_active && next_index == 3'd2) begin
-      reg_address <= in_data;
+    if (address_byte) begin
+      address_hold <= stage1_data;
     end
   end
 
@@ -117,14 +117,14 @@ module duc_ring_node (
   assign set_ack = execute_write | execute_read;
   assign set_error = command_byte & frame_here & ~is_broadcast & ~set_ack;
 
-  // A sof at the input cuts the frame, and an action not yet taken is dropped.
+  // A sof in stage 1 cuts the frame, and an action not yet taken is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       reg_read <= 1'b0;
     end else begin
-      reg_read <= execute_read & ~in_sof;
-      if (in_sof) begin
+      reg_read <= execute_read & ~stage1_sof;
+      if (stage1_sof) begin
         write_pending <= 1'b0;
       end else if (command_byte) begin
         write_pending <= execute_write;

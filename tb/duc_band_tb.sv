@@ -5,7 +5,7 @@ module duc_band_tb;
   import duc_model_pkg::*;
 
   // Partition parameters as built
-  localparam int NTAPS = 11;
+  localparam int NTAPS = 7;
   localparam int COEFS = (NTAPS + 1) / 2;
 
   // Latencies in core_clk cycles, counted from the cycle in which a value is

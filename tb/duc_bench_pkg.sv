@@ -105,8 +105,9 @@ package duc_bench_pkg;
     endfunction
   endclass
 
-  // Outcomes a frame may have at the east pins
+  // Outcomes a frame may have at the east pins; a frame with none must leave no trace
   typedef enum int {
+    OUTCOME_NONE = 0,
     OUTCOME_EXECUTED = 1,
     OUTCOME_PASSED = 2,
     OUTCOME_LOST = 4
@@ -119,6 +120,7 @@ package duc_bench_pkg;
     bit timed;
     bit timed_done;
     frame_t timed_result;
+    longint action_cycle;
     realtime last_byte_time;
   } frame_record_t;
 

@@ -6,22 +6,35 @@ module loquat_duc_tb;
   import duc_model_pkg::*;
   import duc_bench_pkg::*;
 
-  // Latencies at the pins, in core_clk cycles unless named otherwise. Cycle R
-  // is the first rising edge that samples core_rst_n high, cycle A the first
-  // that samples it low, and b a slot boundary (phase 0).
-  localparam int RESET_LATENCY = 2;           // lanes zero and ready low from A + 2
-  localparam int READY_AFTER_RELEASE = 4;     // band ready may first be high in R + 4
-  localparam int BOUNDARY_AFTER_RELEASE = 5;  // first slot boundary R + 5
-  localparam int POP_PHASE = 0;               // the pop is decided in the boundary cycle
-  localparam int PARTITION_LATENCY = 21;      // s_valid (b - 1) to the slot's first pair at m_data
-  localparam int MERGE_LATENCY = 3;           // m_data to the lane pins
+  // Timing from the interface specification, in core_clk cycles unless named
+  // otherwise. Edge 0 is the first rising edge that samples the reset pin high,
+  // edge A the first that samples it low, and "after edge k" is the cycle that
+  // edge k starts. Slot phase 0 is the slot boundary.
+  localparam int RESET_LATENCY = 2;           // lanes zero and ready low after edge A + 2
+  localparam int READY_AFTER_RELEASE = 4;     // band ready first 1 after edge 4
+  localparam int FIRST_BOUNDARY = 4;          // first slot phase 0 after edge 4
+  localparam int FIRST_TRANSFER_EDGE = 5;
+  localparam int POP_PHASE = 1;
+  localparam int READ_PHASE = 2;              // SRAM read with the active D
+  localparam int WRITE_PHASE = 3;             // encoded sample written, pointer advances
+  localparam int VALID_PHASE = 4;             // decoded sample and s_valid at the partition pins
+  localparam int PARTITION_LATENCY = 21;      // edges from s_valid registered (the boundary) to m_data
+  localparam int MERGE_LATENCY = 3;           // partition output register to the lane pins
+  localparam int TRAIN_LATENCY = 3;           // copy cycle to the first word A at the lane pins
+  localparam int NODE_DELAY = 3;
+  localparam int READ_STAGE = 3;              // byte 0 at a node to the cycle its read is sampled
+  localparam int WRITE_STAGE = 7;             // byte 0 at a node to the cycle its write lands
+  localparam int RING_RESET_CYCLES = 4;       // shortest reset, in ring_clk cycles
+  localparam int FIRST_SOF_EDGE = 2;          // first ring_rx_sof accepted after the ring reset
+
+  // The specification leaves the west crossing and the apply pipeline open
+  // (the apply delay is only said to be fixed), so these were measured once and
+  // are held for every frame and apply of every run.
   localparam int WEST_RING_EDGES = 1;         // ring_clk edges from the last byte to the request
   localparam int WEST_CORE_CYCLES = 3;        // request seen by the core to byte 0 at the control node
-  localparam int NODE_DELAY = 3;
-  localparam int APPLY_LATENCY = 4;           // APPLY written to the earliest copy cycle
-  localparam int TRAIN_LATENCY = 3;           // copy cycle to the first training word at the pins
+  localparam int APPLY_DELAY = 3;             // cycle the APPLY write lands to the earliest copy cycle
 
-  localparam int NTAPS = 11;
+  localparam int NTAPS = 7;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int ERROR_LIMIT = 40;
   localparam int STOP_AFTER = 400;
@@ -150,6 +163,8 @@ module loquat_duc_tb;
   pair_t mdata [STREAMS][64];
   pair_t lane_expected [LANES][8];
   bit ready_expected [STREAMS];
+  sample_t first_transfer [STREAMS];
+  int push_on_empty_pop [STREAMS];
 
   longint reset_zero_cycle = 0;
   longint release_cycle = -1;
@@ -210,6 +225,9 @@ module loquat_duc_tb;
     end
     if (model_in_reset && !core_held && c >= first_boundary) model_in_reset = 1'b0;
 
+    // Reads sampled in this cycle see the registers before its edge
+    timed_frames_at(c, 1'b0);
+
     // Band ready
     for (int s = 0; s < STREAMS; s++) begin
       ready_seen[s] = band_ready[s];
@@ -244,6 +262,7 @@ module loquat_duc_tb;
       transfer[s] = valid && ready_seen[s];
       pushed[s] = band_data[s];
       if (transfer[s]) begin
+        if (c + 1 == release_cycle + FIRST_TRANSFER_EDGE) first_transfer[s] = band_data[s];
         source[s].transferred();
         transfers++;
       end
@@ -253,7 +272,7 @@ module loquat_duc_tb;
       int phase;
       phase = phase_of(c);
 
-      // Apply at the slot boundary
+      // Staging to active at the end of the boundary cycle
       if (apply_from.size() > 0 && phase == 0 && c >= apply_from[0]) begin
         for (int a = 0; a < LANES; a++) model.column[a].apply_delays();
         for (int s = 0; s < STREAMS; s++) model.band[s].apply();
@@ -263,7 +282,7 @@ module loquat_duc_tb;
         applies_done++;
       end
 
-      // Merge and training select, seen at the lane pins two cycles on
+      // Merge and training select, at the lane pins MERGE_LATENCY after m_data
       if (training_from.size() > 0 && c + MERGE_LATENCY - 1 >= training_from[0]) begin
         for (int a = 0; a < LANES; a++) model.column[a].apply_training();
         void'(training_from.pop_front());
@@ -281,31 +300,34 @@ module loquat_duc_tb;
         duc_delay_line line;
         fifo = model.column[s / 2].fifo[s % 2];
         line = model.column[s / 2].line[s % 2];
-        if (phase == POP_PHASE) begin
-          fifo.start_check();
-          popped[s] = fifo.pop();
-        end
         if (phase == 0) begin
-          slot_pairs_t pairs;
-          model.band[s].slot(read_value[s], pairs);
-          for (int k = 0; k < PAIRS_PER_SLOT; k++) begin
-            mdata[s][(c - 1 + PARTITION_LATENCY + k) % 64] = pairs[k];
+          fifo.start_check();
+          if (c > first_boundary) begin
+            slot_pairs_t pairs;
+            model.band[s].slot(read_value[s], pairs);
+            for (int k = 0; k < PAIRS_PER_SLOT; k++) begin
+              mdata[s][(c + PARTITION_LATENCY + k) % 64] = pairs[k];
+            end
           end
         end
-        if (phase == 2) read_value[s] = line.read();
-        if (phase == 3) line.write(popped[s]);
+        if (phase == POP_PHASE) begin
+          if (fifo.started && fifo.count() == 0 && transfer[s]) push_on_empty_pop[s]++;
+          popped[s] = fifo.pop();
+        end
+        if (phase == READ_PHASE) read_value[s] = line.read();
+        if (phase == WRITE_PHASE) line.write(popped[s]);
       end
     end else begin
       for (int a = 0; a < LANES; a++) lane_expected[a][(c + MERGE_LATENCY - 1) % 8] = '0;
     end
 
-    // Pushes land after the pop of the same edge
+    // A pop never sees a sample pushed at its own edge
     for (int s = 0; s < STREAMS; s++) begin
       if (transfer[s]) model.column[s / 2].fifo[s % 2].push(pushed[s]);
     end
 
-    // Ring writes that take effect at the end of this cycle
-    timed_frames_at(c);
+    // Writes land at the end of the cycle, after the copy
+    timed_frames_at(c, 1'b1);
 
     for (int s = 0; s < STREAMS; s++) begin
       ready_expected[s] = (c + 1 >= ready_from) && !(core_held && c + 1 >= reset_zero_cycle)
@@ -339,8 +361,9 @@ module loquat_duc_tb;
     core_held = 1'b0;
     release_cycle = cycle + 1;
     first_ready_cycle = -1;
+    for (int s = 0; s < STREAMS; s++) first_transfer[s] = 'x;
     ready_from = release_cycle + READY_AFTER_RELEASE;
-    first_boundary = release_cycle + BOUNDARY_AFTER_RELEASE;
+    first_boundary = release_cycle + FIRST_BOUNDARY;
   endtask
 
   // Test steps run just after a falling edge, once the checks of that edge are done
@@ -362,8 +385,8 @@ module loquat_duc_tb;
   int transmit_id = -1;
   int transmit_byte = 0;
   int timed_ids [$];
-  longint timed_cycles [$];
   realtime ring_progress_time = 0;
+  realtime ring_negedge_time = 0;
   int frames_checked = 0;
   int frames_executed = 0;
   int frames_passed = 0;
@@ -386,9 +409,10 @@ module loquat_duc_tb;
     record.timed = timed;
     record.timed_done = 1'b0;
     record.timed_result = '0;
+    record.action_cycle = NEVER;
     record.last_byte_time = 0;
     records.push_back(record);
-    pending.push_back(record.id);
+    if (outcomes != OUTCOME_NONE) pending.push_back(record.id);
     transmit_queue.push_back(record.id);
     return record.id;
   endfunction
@@ -401,6 +425,7 @@ module loquat_duc_tb;
   always @(negedge ring_clk) ring_transmit();
 
   task automatic ring_transmit();
+    ring_negedge_time = $realtime;
     if (!ring_rst_n) begin
       ring_rx_sof = 1'b0;
       ring_rx_data = 8'h00;
@@ -427,44 +452,59 @@ module loquat_duc_tb;
     end
   endtask
 
-  // Where a timed frame acts: the request crosses into core_clk through two
-  // flops, then the frame walks the nodes at NODE_DELAY cycles each.
+  // Core cycle in which byte 0 of a frame whose last byte is sampled at
+  // last_byte_time reaches the control node: the request crosses into core_clk
+  // through two flops.
+  function automatic longint entry_cycle(realtime last_byte_time);
+    real request_time;
+    request_time = last_byte_time + WEST_RING_EDGES * RING_PERIOD_NS;
+    return longint'($floor(request_time / core_period_ns + 0.5)) + 2 + WEST_CORE_CYCLES;
+  endfunction
+
+  // Cycle in which a frame for one node is sampled (read) or lands (write)
+  function automatic longint action_cycle(frame_t frame, realtime last_byte_time);
+    return entry_cycle(last_byte_time) + NODE_DELAY * int'(frame[7:0]) + (frame[8] ? WRITE_STAGE : READ_STAGE);
+  endfunction
+
   task automatic schedule_timed(int id);
-    fork
-      begin
-        int node;
-        @(posedge ring_clk);
-        repeat (WEST_RING_EDGES) @(posedge ring_clk);
-        @(posedge core_clk);
-        @(posedge core_clk);
-        #0.001;
-        node = int'(records[id].frame[7:0]);
-        timed_ids.push_back(id);
-        timed_cycles.push_back(cycle + WEST_CORE_CYCLES + NODE_DELAY * node + 7);
-      end
-    join_none
+    records[id].action_cycle = action_cycle(records[id].frame, records[id].last_byte_time);
+    timed_ids.push_back(id);
   endtask
 
-  function automatic void timed_frames_at(longint c);
+  function automatic void timed_frames_at(longint c, bit writes);
     for (int k = 0; k < timed_ids.size(); k++) begin
-      if (timed_cycles[k] == c) begin
-        int id;
+      int id;
+      id = timed_ids[k];
+      if (records[id].action_cycle == c && records[id].frame[8] == writes) begin
         bit apply;
-        id = timed_ids[k];
         if (!model_in_reset) begin
           records[id].timed_result = model.execute(records[id].frame, apply);
           records[id].timed_done = 1'b1;
           if (apply) begin
-            apply_from.push_back(c + APPLY_LATENCY);
-            apply_phase_seen[phase_of(c + APPLY_LATENCY)]++;
+            apply_from.push_back(c + APPLY_DELAY);
+            apply_phase_seen[phase_of(c + APPLY_DELAY)]++;
           end
         end
         timed_ids.delete(k);
-        timed_cycles.delete(k);
         k--;
       end
     end
   endfunction
+
+  // Rising ring_clk edges since the ring reset was last sampled low, and the
+  // edge that sampled the first sof after it
+  int ring_edge = -1;
+  int first_sof_edge = -1;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_edge = -1;
+      first_sof_edge = -1;
+    end else begin
+      ring_edge++;
+      if (ring_rx_sof === 1'b1 && first_sof_edge < 0) first_sof_edge = ring_edge;
+    end
+  end
 
   // East pins
   logic [7:0] receive_bytes [8];
@@ -644,27 +684,28 @@ module loquat_duc_tb;
     ring_drain();
   endtask
 
-  // Slot phase at which an APPLY whose last byte is sampled at time t reaches the nodes
-  function automatic int predicted_apply_phase(realtime last_byte_time);
-    real request_time;
-    longint seen;
-    request_time = last_byte_time + WEST_RING_EDGES * RING_PERIOD_NS;
-    seen = longint'($floor(request_time / core_period_ns + 0.5)) + 2;
-    return phase_of(seen + WEST_CORE_CYCLES + 7 + APPLY_LATENCY);
-  endfunction
+  // A timed frame sent once the ring is idle, at the first ring_clk cycle
+  // from which it acts (plus offset) at the chosen slot phase
+  task automatic send_at_phase(frame_t frame, int target, int offset, output int id);
+    realtime last_byte_time;
+    int wait_ring;
+    ring_drain();
+    ring_cycles(1);
+    last_byte_time = ring_negedge_time + 8.5 * RING_PERIOD_NS;
+    wait_ring = 0;
+    while (wait_ring < 20 && phase_of(action_cycle(frame, last_byte_time + RING_PERIOD_NS * wait_ring) + offset) != target) begin
+      wait_ring++;
+    end
+    ring_cycles(wait_ring);
+    id = send(frame, OUTCOME_EXECUTED, 1'b1);
+  endtask
 
   // APPLY sent so that its pulse reaches the nodes at a chosen slot phase
   task automatic apply_at_phase(int target);
     int count_before;
-    int wait_ring;
+    int id;
     count_before = applies_done;
-    ring_drain();
-    wait_ring = 0;
-    while (wait_ring < 20 && predicted_apply_phase($realtime + 85.0 + RING_PERIOD_NS * wait_ring) != target) begin
-      wait_ring++;
-    end
-    ring_cycles(wait_ring);
-    void'(send(write_frame(0, 8'h02, 32'h1), OUTCOME_EXECUTED, 1'b1));
+    send_at_phase(write_frame(0, 8'h02, 32'h1), target, APPLY_DELAY, id);
     ring_drain();
     while (applies_done == count_before) wait_cycles(1);
   endtask
@@ -837,12 +878,24 @@ module loquat_duc_tb;
     $display("         %0d lost in the core", frames_lost);
   endtask
 
+  // Starts a frame whose sof is sampled by the next rising ring_clk edge
+  task automatic start_frame_now(int id);
+    transmit_queue.delete(transmit_queue.size() - 1);
+    transmit_id = id;
+    transmit_byte = 1;
+    ring_rx_sof = 1'b1;
+    ring_rx_data = records[id].frame[7:0];
+  endtask
+
   task automatic run_ring_reset();
     bring_up();
     start_tones(16000.0, 2);
     configure_bands(3);
     apply_config();
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 9; offset++) begin
+      int sof_edge;
+      int id;
+      logic [31:0] scratch_before;
       for (int k = 0; k < 6; k++) begin
         case (k % 3)
           0: ring_read(0, 8'h00);
@@ -861,20 +914,37 @@ module loquat_duc_tb;
       end
       transmit_queue.delete();
       transmit_id = -1;
-      ring_cycles(3);
+      ring_cycles(RING_RESET_CYCLES);
 
-      // An access in the first ring cycle after the reset
+      // First access with its sof at ring edge 0, 1 or 2; before edge 2 the
+      // frame must leave no trace at all
+      sof_edge = offset % 3;
+      scratch_before = model.control.scratch;
+      id = send(write_frame(0, 8'h01, 32'h1000 + 32'(offset)),
+                sof_edge >= FIRST_SOF_EDGE ? OUTCOME_EXECUTED : OUTCOME_NONE);
+      if (sof_edge == 0) start_frame_now(id);
       ring_rst_n = 1'b1;
+      if (sof_edge == 2) begin
+        transmit_queue.delete(transmit_queue.size() - 1);
+        ring_cycles(1);
+        transmit_queue.push_back(id);
+      end
+      ring_cycles(2);
+      if (first_sof_edge != sof_edge) begin
+        fail($sformatf("the first sof after the ring reset went out at edge %0d, not %0d", first_sof_edge, sof_edge));
+      end
       ring_read(0, 8'h03);
       ring_read(0, 8'h03);
-      ring_write(0, 8'h01, 32'h1000 + 32'(offset));
       ring_read(0, 8'h01);
       ring_drain();
+      if ((model.control.scratch != scratch_before) != (sof_edge >= FIRST_SOF_EDGE)) begin
+        fail($sformatf("the model took the frame with its sof at ring edge %0d the wrong way", sof_edge));
+      end
     end
     read_all_counters();
-    $display("checked: ring reset at eight offsets across frames in flight, an access in the first ring cycle");
-    $display("         after each, STATUS, lanes unchanged; %0d frames executed, %0d cut or dropped", frames_executed,
-             frames_lost);
+    $display("checked: ring reset held %0d ring cycles at nine offsets across frames in flight; first frame with", RING_RESET_CYCLES);
+    $display("         its sof at ring edge 0 or 1 ignored, at edge %0d executed; STATUS, lanes unchanged;", FIRST_SOF_EDGE);
+    $display("         %0d frames executed, %0d cut or dropped", frames_executed, frames_lost);
   endtask
 
   task automatic run_delay();
@@ -1014,8 +1084,8 @@ module loquat_duc_tb;
   endtask
 
   task automatic run_training();
-    longint first;
-    longint waited;
+    longint copy;
+    int count_before;
     pair_t word_a [LANES];
     pair_t word_b [LANES];
     bring_up();
@@ -1030,22 +1100,26 @@ module loquat_duc_tb;
       ring_write(column_node(a), 8'h30, 32'h1);
     end
     ring_drain();
+    count_before = applies_done;
     void'(send(write_frame(0, 8'h02, 32'h1), OUTCOME_EXECUTED, 1'b1));
+    while (applies_done == count_before) wait_cycles(1);
+    copy = last_apply_cycle;
 
-    // The first training word on each lane is A, then B and A alternate
-    waited = 0;
-    while (lane_data[0] !== word_a[0] && lane_data[0] !== word_b[0] && waited < 2000) begin
-      wait_cycles(1);
-      waited++;
+    // Data up to the copy cycle's own output, then A, B, A, ...
+    while (cycle < copy + TRAIN_LATENCY - 1) wait_cycles(1);
+    for (int a = 0; a < LANES; a++) begin
+      if (lane_data[a] === word_a[a] || lane_data[a] === word_b[a]) begin
+        fail($sformatf("lane%0d sends a training word %0d cycles after the copy", a, cycle - copy));
+      end
     end
-    first = cycle - last_apply_cycle;
     for (int n = 0; n < 48; n++) begin
+      wait_cycles(1);
       for (int a = 0; a < LANES; a++) begin
         if (lane_data[a] !== ((n % 2 == 0) ? word_a[a] : word_b[a])) begin
-          fail($sformatf("lane%0d training word %0d is %016h", a, n, lane_data[a]));
+          fail($sformatf("lane%0d training word %0d (%0d cycles after the copy) is %016h", a, n, cycle - copy,
+                         lane_data[a]));
         end
       end
-      wait_cycles(1);
     end
     ring_drain();
     wait_cycles(300);
@@ -1060,8 +1134,9 @@ module loquat_duc_tb;
     ring_drain();
     for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h35);
     ring_drain();
-    $display("checked: training words A and B on every lane from %0d cycles after the copy, A first, then data",
-             first);
+    $display("checked: training words on every lane, A at %0d cycles after the copy in phase %0d, then B and A",
+             TRAIN_LATENCY, phase_of(copy));
+    $display("         alternating; data back after the next apply; lane saturation counted in training");
   endtask
 
   task automatic run_apply_phase();

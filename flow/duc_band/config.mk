@@ -32,8 +32,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Synthesis
-# The stock full-adder map and the default ABC pass give slow carry chains
-# on this kit, so both are replaced by Yosys's own arithmetic mapping.
+# The stock full-adder map gives slow carry chains on this kit, so it is
+# left out, and synth's own ABC pass is skipped in favour of the flow's
+# timing-driven mapping at 930 ps.
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =

@@ -34,6 +34,12 @@ export ASAP7_USE_VT = LVT RVT
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(DUC_BAND_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(DUC_BAND_SLOW_LIB)
 export SYNTH_HIERARCHICAL = 0
+# The kit's full-adder map builds the merge's 17-bit sums as ripple chains of
+# FAx1 cells, about 830 ps from the partition pin at SS. Without it ABC maps
+# the adds for the clock. The period is given here because ORFS does not read
+# it from an SDC that computes it.
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 930
 
 # Timing corners
 # The SRAM has a typical view only, which serves both corners with a wider derate.
@@ -65,5 +71,9 @@ export MAX_ROUTING_LAYER = M7
 # The top's own cells fill a few percent of the free area. A moderate density
 # keeps each stream's, column's and lane's logic near the pins it serves.
 export PLACE_DENSITY = 0.55
+# Over the partitions only M7 is left to the top, which the routability mode
+# counts as overflow that spreading cells cannot mend. In the first placements
+# it reverted to its starting point every time and took most of the run.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report.tcl
 export SKIP_REPORT_METRICS = 1

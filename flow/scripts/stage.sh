@@ -15,13 +15,18 @@ shift 3
 
 # Input hash
 fingerprint() {
-    local file
+    local file digest
     for file in $inputs; do
         if [[ ! -f $file ]]; then
             echo "stage.sh: input $file is missing" >&2
             return 1
         fi
-        printf '%s %s\n' "$(basename "$file")" "$(sha256sum <"$file" | cut -d' ' -f1)"
+        # Comment lines of scripts and settings change nothing that is built.
+        case $file in
+            *.mk | *.tcl | *.sdc | *.sh) digest=$({ grep -v '^[[:space:]]*#' "$file" || true; } | sha256sum) ;;
+            *) digest=$(sha256sum <"$file") ;;
+        esac
+        printf '%s %s\n' "$(basename "$file")" "${digest%% *}"
     done
     yosys -V
     openroad -version 2>/dev/null | head -1
