@@ -18,6 +18,7 @@
     "rtl/duc_clkmux.sv",
     "rtl/duc_sync.sv",
     "rtl/duc_rst_sync.sv",
+    "rtl/duc_reset_branch.sv",
     "rtl/duc_reset_pipe.sv",
     "rtl/duc_gated_register.sv",
     "rtl/duc_event_counter.sv",
@@ -29,6 +30,7 @@
     "rtl/duc_column.sv",
     "rtl/duc_fclk_driver.sv",
     "rtl/duc_lane.sv",
+    "rtl/duc_apply_branch.sv",
     "rtl/duc_ctrl_node.sv",
     "rtl/duc_ring_west.sv",
     "rtl/duc_ring_east.sv",

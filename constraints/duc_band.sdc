@@ -55,8 +55,14 @@ if {$mode eq "func"} {
 # Every partition pin is driven by, or drives, a register of the top a few
 # tens of microns away.
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8.0 [all_outputs]
+
+# The partition's timing views are written without the driving cell, because
+# write_timing_model adds the clock port's drive to every arc and the top
+# times its own drivers anyway.
+if {![info exists ::env(BAND_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # Port budgets
 # Every input is registered at its pin and every output leaves a flop, so a

@@ -109,11 +109,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Scan enable
 # The flow leaves scan_en free, so that the scan multiplexers' data inputs
-# are timed at core_clk and the shift paths get their hold repair. Its own
-# paths then get the whole cycle, which buffers its fanout like any other net.
+# are timed at core_clk and the shift paths get their hold repair. scan_en
+# itself only changes with the clocks stopped between shift and capture, so
+# its own paths, which reach across the strip, are left out.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    # Quasi-static test control, see above.
+    set_false_path -from [get_ports scan_en]
 }
 
 # Scan ports

@@ -220,3 +220,60 @@ saturated at the FIR output, the CIC output or the mixer output. Each column
 counts the cycles in which any value of its lane saturated at the merge,
 whether or not training is selected. For the FIR, a cycle means the cycle in
 which the saturated sample is produced, once per sample.
+
+Clocks, resets and test
+-----------------------
+
+core_clk enters at the middle of the north edge and passes a test clock mux
+(``duc_clkmux``) before its root buffer. In the north region our own H-tree
+trunk, on M6 over the SRAMs, carries it to four column taps in the centre
+channels with equal wire and buffer stages. Below each tap the stock tree
+builder makes the leaves. Each tap drives both partitions' clock pins, which
+face the centre channel, the column's two SRAMs, the stream and merge logic, and
+one lane net. The lane net clocks the 64 lane flops and the forwarded-clock
+driver ``duc_fclk_driver``, an inverter and a buffer of the kit's cells. In the
+SDC each ``lane_fclk[a]`` is a generated clock, core_clk inverted, on its port,
+and the lane data are checked against it on one edge.
+
+ring_clk enters on the west edge and clocks only the ring sides of the two
+bridges. Registers that change once per slot (FIR sample history, combs,
+encoder, stream counters) are clock-gated by the slot enable through
+``duc_clkgate``, whose enable is forced open while the domain's reset is
+asserted.
+
+Each domain has a reset synchronizer (``duc_rst_sync``) at its root, and the
+core domain has a pipelined synchronous reset tree (``duc_reset_pipe``) of equal
+depth to every column and partition. In shift mode ``test_mode`` selects
+scan_clk at both clock roots and bypasses the reset synchronizers. Each
+partition has two scan chains, and top chains 2s and 2s+1 pass through
+``u_band(s)`` and a share of the top's flops. Scan flops are swapped and chains
+stitched by our own odb scripts (``flow/scripts/scan_swap.tcl`` and
+``scan_stitch.tcl``), because the stock scan insertion fails on this kit.
+
+Floorplan
+---------
+
+The SRAMs stand upright. This is a FinFET kit, so a macro may be mirrored but
+never turned by 90 degrees. The eight partitions therefore form a single row,
+and each column a, from west to east, holds:
+
+=========================== ========== ==========================================
+item                        width      contents
+=========================== ========== ==========================================
+SRAM of stream 2a           20.33 um   MY, pin edge facing east
+stream channel              8 um       encoder, address and read register, decoder
+``u_band(2a)``              W_P        R0, data inputs on its west edge
+centre channel              11.9 um    clock tap, apply and ring hops, merge, lanes
+``u_band(2a+1)``            W_P        MY, data inputs on its east edge
+stream channel              8 um       as above
+SRAM of stream 2a+1         20.33 um   R0, pin edge facing west
+=========================== ========== ==========================================
+
+Neighbouring columns meet back to back at their SRAMs. From south to north
+there is a 16 um strip for the merge registers and lane flops, the partitions
+of height H_P, and a 40 um north region for the band FIFOs, ring nodes and the
+clock trunk. The band pins sit on the north edge above their stream's SRAM, and
+each lane's 65 pins are centred on the south edge under its column's centre
+channel in the DAC's bit order. The SRAM's read pins lie on the lower 67.5 um of
+its pin edge, beside the partition's lower half, so each 39-bit read bus crosses
+only its 8 um stream channel.

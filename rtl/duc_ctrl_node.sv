@@ -28,7 +28,7 @@ module duc_ctrl_node (
   logic [31:0] scratch;
   logic        status;
   logic        apply_root;
-  logic [3:0]  apply_branch;
+  logic [3:0]  apply_leaf;
 
   duc_ring_node u_node (
     .clk            (clk),
@@ -79,22 +79,28 @@ module duc_ctrl_node (
     endcase
   end
 
-  // Apply tree: root, one branch per column, one leaf per node
+  // Apply tree: root, then one branch and leaf per column
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_root <= 1'b0;
-      apply_branch <= 4'd0;
-      band_apply <= 8'd0;
-      column_apply <= 4'd0;
     end else begin
       apply_root <= reg_write && reg_address == 8'h02 && reg_write_data[0];
-      apply_branch <= {4{apply_root}};
-      for (int a = 0; a < 4; a++) begin
-        band_apply[2*a] <= apply_branch[a];
-        band_apply[2*a+1] <= apply_branch[a];
-        column_apply[a] <= apply_branch[a];
-      end
     end
+  end
+
+  // Each branch is a module of its own, which synthesis keeps whole, so the
+  // four equal branches stay four flops placed near their columns.
+  for (genvar a = 0; a < 4; a++) begin : g_column
+    duc_apply_branch u_branch (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .root_apply (apply_root),
+      .leaf_apply (apply_leaf[a])
+    );
+
+    assign band_apply[2*a] = apply_leaf[a];
+    assign band_apply[2*a+1] = apply_leaf[a];
+    assign column_apply[a] = apply_leaf[a];
   end
 
 endmodule

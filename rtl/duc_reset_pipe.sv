@@ -12,15 +12,29 @@ module duc_reset_pipe (
 
   logic       root;
   logic [3:0] branch;
+  logic [3:0] leaf;
 
   always_ff @(posedge clk) begin
     root <= rst_n_in;
-    branch <= {4{root}};
-    for (int a = 0; a < 4; a++) begin
-      band_rst_n[2*a] <= branch[a];
-      band_rst_n[2*a+1] <= branch[a];
-      column_rst_n[a] <= branch[a];
-    end
+  end
+
+  // Each branch is a module of its own, which synthesis keeps whole, so the
+  // four equal branch registers are not merged into one flop that would have
+  // to reach every column within a cycle.
+  for (genvar a = 0; a < 4; a++) begin : g_column
+    duc_reset_branch u_branch (
+      .clk          (clk),
+      .root_rst_n   (root),
+      .branch_rst_n (branch[a]),
+      .leaf_rst_n   (leaf[a])
+    );
+
+    assign band_rst_n[2*a] = leaf[a];
+    assign band_rst_n[2*a+1] = leaf[a];
+    assign column_rst_n[a] = leaf[a];
+  end
+
+  always_ff @(posedge clk) begin
     west_rst_n <= branch[0];
     east_rst_n <= branch[3];
   end

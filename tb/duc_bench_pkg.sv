@@ -116,6 +116,7 @@ package duc_bench_pkg;
   typedef struct {
     int id;
     frame_t frame;
+    int length;
     int outcomes;
     bit timed;
     bit timed_done;

@@ -31,8 +31,8 @@ module loquat_duc_tb;
   // (the apply delay is only said to be fixed), so these were measured once and
   // are held for every frame and apply of every run.
   localparam int WEST_RING_EDGES = 1;         // ring_clk edges from the last byte to the request
-  localparam int WEST_CORE_CYCLES = 3;        // request seen by the core to byte 0 at the control node
-  localparam int APPLY_DELAY = 3;             // cycle the APPLY write lands to the earliest copy cycle
+  localparam int WEST_CORE_CYCLES = 2;        // request seen by the core to byte 0 at the control node
+  localparam int APPLY_DELAY = 4;             // cycle the APPLY write lands to the earliest copy cycle
 
   localparam int NTAPS = 7;
   localparam real RING_PERIOD_NS = 10.0;
@@ -164,6 +164,9 @@ module loquat_duc_tb;
   pair_t lane_expected [LANES][8];
   bit ready_expected [STREAMS];
   sample_t first_transfer [STREAMS];
+  sample_t first_used [STREAMS];
+  bit first_transfer_seen [STREAMS];
+  bit first_used_seen [STREAMS];
   int push_on_empty_pop [STREAMS];
 
   longint reset_zero_cycle = 0;
@@ -262,7 +265,10 @@ module loquat_duc_tb;
       transfer[s] = valid && ready_seen[s];
       pushed[s] = band_data[s];
       if (transfer[s]) begin
-        if (c + 1 == release_cycle + FIRST_TRANSFER_EDGE) first_transfer[s] = band_data[s];
+        if (c + 1 == release_cycle + FIRST_TRANSFER_EDGE) begin
+          first_transfer[s] = band_data[s];
+          first_transfer_seen[s] = 1'b1;
+        end
         source[s].transferred();
         transfers++;
       end
@@ -301,7 +307,6 @@ module loquat_duc_tb;
         fifo = model.column[s / 2].fifo[s % 2];
         line = model.column[s / 2].line[s % 2];
         if (phase == 0) begin
-          fifo.start_check();
           if (c > first_boundary) begin
             slot_pairs_t pairs;
             model.band[s].slot(read_value[s], pairs);
@@ -311,8 +316,13 @@ module loquat_duc_tb;
           end
         end
         if (phase == POP_PHASE) begin
+          fifo.start_check();
           if (fifo.started && fifo.count() == 0 && transfer[s]) push_on_empty_pop[s]++;
           popped[s] = fifo.pop();
+          if (fifo.started && !first_used_seen[s]) begin
+            first_used[s] = popped[s];
+            first_used_seen[s] = 1'b1;
+          end
         end
         if (phase == READ_PHASE) read_value[s] = line.read();
         if (phase == WRITE_PHASE) line.write(popped[s]);
@@ -361,7 +371,10 @@ module loquat_duc_tb;
     core_held = 1'b0;
     release_cycle = cycle + 1;
     first_ready_cycle = -1;
-    for (int s = 0; s < STREAMS; s++) first_transfer[s] = 'x;
+    for (int s = 0; s < STREAMS; s++) begin
+      first_transfer_seen[s] = 1'b0;
+      first_used_seen[s] = 1'b0;
+    end
     ready_from = release_cycle + READY_AFTER_RELEASE;
     first_boundary = release_cycle + FIRST_BOUNDARY;
   endtask
@@ -405,6 +418,7 @@ module loquat_duc_tb;
     frame_record_t record;
     record.id = records.size();
     record.frame = frame;
+    record.length = 8;
     record.outcomes = outcomes;
     record.timed = timed;
     record.timed_done = 1'b0;
@@ -415,6 +429,13 @@ module loquat_duc_tb;
     if (outcomes != OUTCOME_NONE) pending.push_back(record.id);
     transmit_queue.push_back(record.id);
     return record.id;
+  endfunction
+
+  // The first bytes of a frame, cut by the sof of the next one
+  function automatic void send_cut(frame_t frame, int length);
+    int id;
+    id = send(frame, OUTCOME_NONE);
+    records[id].length = length;
   endfunction
 
   // Every frame not yet out may now end another way
@@ -439,7 +460,7 @@ module loquat_duc_tb;
       ring_progress_time = $realtime;
       ring_rx_sof = (transmit_byte == 0);
       ring_rx_data = records[transmit_id].frame[transmit_byte * 8 +: 8];
-      if (transmit_byte == 7) begin
+      if (transmit_byte == records[transmit_id].length - 1) begin
         records[transmit_id].last_byte_time = $realtime + RING_PERIOD_NS / 2.0;
         if (records[transmit_id].timed) schedule_timed(transmit_id);
         transmit_id = -1;
@@ -466,10 +487,10 @@ module loquat_duc_tb;
     return entry_cycle(last_byte_time) + NODE_DELAY * int'(frame[7:0]) + (frame[8] ? WRITE_STAGE : READ_STAGE);
   endfunction
 
-  task automatic schedule_timed(int id);
+  function automatic void schedule_timed(int id);
     records[id].action_cycle = action_cycle(records[id].frame, records[id].last_byte_time);
     timed_ids.push_back(id);
-  endtask
+  endfunction
 
   function automatic void timed_frames_at(longint c, bit writes);
     for (int k = 0; k < timed_ids.size(); k++) begin
@@ -693,7 +714,8 @@ module loquat_duc_tb;
     ring_cycles(1);
     last_byte_time = ring_negedge_time + 8.5 * RING_PERIOD_NS;
     wait_ring = 0;
-    while (wait_ring < 20 && phase_of(action_cycle(frame, last_byte_time + RING_PERIOD_NS * wait_ring) + offset) != target) begin
+    while (wait_ring < 20
+           && phase_of(action_cycle(frame, last_byte_time + RING_PERIOD_NS * wait_ring) + offset) != target) begin
       wait_ring++;
     end
     ring_cycles(wait_ring);
@@ -796,28 +818,42 @@ module loquat_duc_tb;
     ring_read(0, 8'h01);
     ring_drain();
 
-    // Clear-on-read counters: a gap on stream 3, saturation in partition 5
-    ring_write(band_node(5), 8'h48 + 8'((NTAPS - 1) / 2), 32'h7FFF);
-    ring_write(band_node(5), 8'h48 + 8'((NTAPS - 3) / 2), 32'h7FFF);
-    ring_write(band_node(5), 8'h40, 32'h2000_0000);
+    // A sof inside a frame drops the partial frame
+    for (int length = 1; length < 8; length += 3) begin
+      send_cut(write_frame(0, 8'h01, 32'hC000_0000 + 32'(length)), length);
+      ring_read(0, 8'h01);
+    end
+    send_cut(write_frame(band_node(4), 8'h40, 32'h7777_0000), 7);
+    ring_read(band_node(4), 8'h40);
+    send_cut(make_frame(8'd0, 8'h03, 8'h41, 32'h6666_0000), 6);
+    ring_read(band_node(1), 8'h41);
+    ring_drain();
+
+    // Clear-on-read counters: a gap on stream 3, saturation in every partition
+    ring_broadcast_write(8'h48 + 8'((NTAPS - 1) / 2), 32'h7FFF);
+    ring_broadcast_write(8'h48 + 8'((NTAPS - 3) / 2), 32'h7FFF);
+    ring_broadcast_write(8'h40, 32'h2000_0000);
     apply_config();
-    source[5].tone(32767.0, 0.0, 0.125, 0);
+    for (int s = 0; s < STREAMS; s++) source[s].tone(32767.0, 0.0, 0.125 + 0.01 * s, 0);
     source[3].late[source[3].next_index + 10] = 5 * 12;
     wait_cycles(500);
-    source[5].zero_from = source[5].next_index + 2;
+    for (int s = 0; s < STREAMS; s++) source[s].zero_from = source[s].next_index + 2;
     wait_cycles(400);
     if (model.column[1].fifo[1].underflows == 0) fail("the gap on stream 3 made no underflow in the model");
-    if (model.band[5].fir_saturations == 0 || model.band[5].cic_saturations == 0
-        || model.band[5].mixer_saturations == 0) begin
-      fail("partition 5 saturated nowhere in the model");
+    for (int s = 0; s < STREAMS; s++) begin
+      if (model.band[s].fir_saturations == 0 || model.band[s].cic_saturations == 0
+          || model.band[s].mixer_saturations == 0) begin
+        fail($sformatf("partition %0d did not saturate everywhere in the model", s));
+      end
     end
     read_stream_counters(3);
-    read_band_counters(5);
+    for (int s = 0; s < STREAMS; s++) read_band_counters(s);
     read_stream_counters(3);
-    read_band_counters(5);
+    for (int s = 0; s < STREAMS; s++) read_band_counters(s);
     ring_drain();
     $display("checked: ID, SCRATCH, APPLY and STATUS, staging readback on all nodes, default coefficients,");
-    $display("         broadcast write and read, error flags, counts for no node, clear-on-read counters");
+    $display("         broadcast write and read, error flags, counts for no node, frames cut by a sof,");
+    $display("         clear-on-read counters");
   endtask
 
   task automatic run_core_reset();
@@ -826,6 +862,22 @@ module loquat_duc_tb;
       source[s].tone(32767.0, 0.0, 0.125 * s, 0);
       source[s].start(cycle + 1, 0);
     end
+
+    // Configuration that the core reset must clear, with lane 1 in training
+    ring_write(0, 8'h01, 32'h5A5A_0001);
+    for (int s = 0; s < STREAMS; s++) begin
+      ring_write(band_node(s), 8'h40, 32'h0100_0000 * (s + 1));
+      ring_write(band_node(s), 8'h41, 32'h0800_0000 * s);
+      ring_write(band_node(s), 8'h48, 32'(100 + s));
+    end
+    for (int a = 0; a < LANES; a++) begin
+      ring_write(column_node(a), 8'h20, 32'(3 + a));
+      ring_write(column_node(a), 8'h28, 32'(9 + a));
+      ring_write(column_node(a), 8'h31, 32'hA0A0_0000 + 32'(a));
+    end
+    ring_write(column_node(1), 8'h30, 32'h1);
+    ring_broadcast_write(8'h42, 32'h1);
+    apply_config();
     wait_cycles(400);
 
     // Frames for this block and for downstream nodes, reset in mid-traffic
@@ -854,15 +906,35 @@ module loquat_duc_tb;
     while (transmit_queue.size() > 0 || transmit_id >= 0) ring_cycles(1);
     ring_cycles(3);
 
-    // An access in the first cycle after the reset: band sample and ring frame
+    // First accesses after the reset: every source offers from edge 0, so
+    // the first transfer is at edge 5. Antenna 3 sends tones from that sample
+    // on, and the other streams stay at zero to show the lanes settle to zero.
+    for (int s = 6; s < STREAMS; s++) begin
+      source[s].tone(20000.0, 0.04 * s, 0.1 * s, 0);
+      source[s].zero_from = 1 << 30;
+    end
     release_core_reset();
     for (int s = 0; s < STREAMS; s++) source[s].retime(release_cycle);
     ring_read(0, 8'h00);
+    ring_read(0, 8'h01);
     ring_read(band_node(7), 8'h40);
-    wait_cycles(READY_AFTER_RELEASE + 2);
+    ring_read(band_node(6), 8'h41);
+    ring_read(band_node(2), 8'h42);
+    ring_read(band_node(5), 8'h48);
+    ring_read(column_node(1), 8'h30);
+    ring_read(column_node(1), 8'h31);
+    ring_read(column_node(3), 8'h28);
+    wait_cycles(FIRST_BOUNDARY + 2 * SLOT_CYCLES + 2);
     if (first_ready_cycle != release_cycle + READY_AFTER_RELEASE) begin
       fail($sformatf("band ready first rose %0d cycles after release, not %0d", first_ready_cycle - release_cycle,
                      READY_AFTER_RELEASE));
+    end
+    for (int s = 6; s < STREAMS; s++) begin
+      if (!first_transfer_seen[s] || first_transfer[s] == '0 || !first_used_seen[s]
+          || first_used[s] != first_transfer[s]) begin
+        fail($sformatf("stream %0d: no nonzero transfer at edge %0d, or the model did not use it first", s,
+                       FIRST_TRANSFER_EDGE));
+      end
     end
     wait_cycles(600);
     for (int s = 0; s < STREAMS; s++) begin
@@ -873,8 +945,10 @@ module loquat_duc_tb;
     ring_drain();
     read_all_counters();
     $display("checked: lanes through a core reset with full-scale DC before and zero after, then tones;");
-    $display("         ready first high %0d cycles after release; %0d frames executed, %0d passed through,",
-             first_ready_cycle - release_cycle, frames_executed, frames_passed);
+    $display("         configuration and training back to their reset values;");
+    $display("         ready first high %0d cycles after release, transfer at edge %0d used first;",
+             first_ready_cycle - release_cycle, FIRST_TRANSFER_EDGE);
+    $display("         %0d frames executed, %0d passed through,", frames_executed, frames_passed);
     $display("         %0d lost in the core", frames_lost);
   endtask
 
@@ -942,8 +1016,10 @@ module loquat_duc_tb;
       end
     end
     read_all_counters();
-    $display("checked: ring reset held %0d ring cycles at nine offsets across frames in flight; first frame with", RING_RESET_CYCLES);
-    $display("         its sof at ring edge 0 or 1 ignored, at edge %0d executed; STATUS, lanes unchanged;", FIRST_SOF_EDGE);
+    $display("checked: ring reset held %0d ring cycles at nine offsets across frames in flight; first frame",
+             RING_RESET_CYCLES);
+    $display("         with its sof at ring edge 0 or 1 ignored, at edge %0d executed; STATUS, lanes unchanged;",
+             FIRST_SOF_EDGE);
     $display("         %0d frames executed, %0d cut or dropped", frames_executed, frames_lost);
   endtask
 
@@ -969,20 +1045,32 @@ module loquat_duc_tb;
     ring_write(column_node(3), 8'h28, 32'd7);
     apply_config();
     while (cycle < release_cycle + 5 * (2 * DLINE_WORDS + 100)) wait_cycles(100);
+
+    // Long delays on the streams that had short ones, so that every stream
+    // reads words more than 1,024 apart from the write pointer
+    ring_write(column_node(0), 8'h20, 32'd1599);
+    ring_write(column_node(1), 8'h28, 32'd1299);
+    ring_write(column_node(2), 8'h20, 32'd1099);
+    ring_write(column_node(2), 8'h28, 32'd1999);
+    ring_write(column_node(3), 8'h28, 32'd1899);
+    apply_config();
+    wait_cycles(5 * 150);
     read_all_counters();
     $display("checked: D = 1, 2, 8, 100, 1024, 1501, 2047 and 2048 up to slot %0d, past the second lap,",
              (cycle - release_cycle) / 5);
-    $display("         D changed by one in both directions on running streams");
+    $display("         D changed by one in both directions on running streams, then D from 1,100 to 2,000");
+    $display("         on the streams that had short delays");
   endtask
 
   task automatic run_ecc();
+    int id;
     bring_up();
     start_tones(16000.0, 2);
     ring_write(column_node(1), 8'h20, 32'd4);
     ring_write(column_node(2), 8'h28, 32'd11);
     apply_config();
     wait_cycles(300);
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < 16; step++) begin
       int a;
       int i;
       logic [31:0] inject;
@@ -996,9 +1084,18 @@ module loquat_duc_tb;
         4: inject = 32'h0000_6E5F;
         5: inject = 32'h0000_006D;
         6: inject = 32'h0000_0040;
-        default: inject = 32'h0000_4C1F;
+        7: inject = 32'h0000_4C1F;
+        8: inject = 32'h0000_544A;
+        9: inject = 32'h0000_4166;
+        10: inject = 32'h0000_5100;
+        11: inject = 32'h0000_4949;
+        12: inject = 32'h0000_5F40;
+        13: inject = 32'h0000_0063;
+        14: inject = 32'h0000_6261;
+        default: inject = 32'h0000_4847;
       endcase
-      void'(send(write_frame(column_node(a), 8'h21 + 8'(8 * i), inject), OUTCOME_EXECUTED, 1'b1));
+      send_at_phase(write_frame(column_node(a), 8'h21 + 8'(8 * i), inject), (WRITE_PHASE + step) % SLOT_CYCLES, 0,
+                    id);
       ring_drain();
       wait_cycles(150);
       ring_read(column_node(a), 8'h21 + 8'(8 * i));
@@ -1008,7 +1105,8 @@ module loquat_duc_tb;
     end
     read_all_counters();
     $display("checked: single data and check bit errors corrected and counted, double errors zeroed and");
-    $display("         counted, bit numbers above 38 ignored, injection enables cleared after use");
+    $display("         counted on every stream, bit numbers above 38 ignored, the same bit twice flipped once,");
+    $display("         injection enables cleared after use; injection written at every slot phase");
   endtask
 
   task automatic expect_underflows(int expected, string when);
@@ -1049,7 +1147,8 @@ module loquat_duc_tb;
     read_stream_counters(6);
     ring_drain();
     $display("checked: late start counts nothing, a sample one slot late counts nothing and shifts nothing,");
-    $display("         a gap counts once and realigns by catch-up, longer gaps against a full FIFO");
+    $display("         a gap counts once and realigns by catch-up, longer gaps against a full FIFO;");
+    underflow_collision();
   endtask
 
   task automatic expect_no_saturation(string when);
@@ -1079,8 +1178,31 @@ module loquat_duc_tb;
     expect_no_saturation("onset");
     wait_cycles(5 * 150);
     expect_no_saturation("steady state");
+
+    // Full-scale DC mixed at 315 degrees saturates every mixer and lane in
+    // every cycle, long enough for the counters to stop at their limit
+    ring_broadcast_write(8'h40, 32'h0);
+    ring_broadcast_write(8'h41, 32'hE000_0000);
+    apply_config();
+    for (int s = 0; s < STREAMS; s++) source[s].tone(46341.0, 0.0, 0.125, 0);
+    wait_cycles(COUNTER_LIMIT + 500);
+    for (int s = 0; s < STREAMS; s++) source[s].zero_from = source[s].next_index;
+    wait_cycles(300);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (model.band[s].mixer_saturations != COUNTER_LIMIT
+          || model.column[s / 2].lane_saturations != COUNTER_LIMIT) begin
+        fail($sformatf("stream %0d: the model counts %0d mixer and %0d lane saturations, not the limit", s,
+                       model.band[s].mixer_saturations, model.column[s / 2].lane_saturations));
+      end
+    end
+    for (int repeat_read = 0; repeat_read < 2; repeat_read++) begin
+      for (int s = 0; s < STREAMS; s++) read_band_counters(s);
+      for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h35);
+    end
+    ring_drain();
     $display("checked: full-scale complex tones at DC, 0.2 and 0.25 Fs_in in both directions, no partition");
-    $display("         saturation; lane saturation counted as the model predicts");
+    $display("         saturation; then mixer and lane saturation in every cycle, counters held at %0d",
+             COUNTER_LIMIT);
   endtask
 
   task automatic run_training();
@@ -1149,8 +1271,10 @@ module loquat_duc_tb;
       for (int k = 0; k < (NTAPS + 1) / 2; k++) begin
         ring_broadcast_write(8'h48 + 8'(k), 32'((k * 2311 + round * 977) % 9000 - 2000));
       end
+      // PHASE sits just below a step of the fine offset and the FCW has no
+      // low bits, so a carry out of the phase's low bits moves every sample
       ring_broadcast_write(8'h40, 32'h0777_0000 * (round + 1));
-      ring_broadcast_write(8'h41, 32'h3100_0000 * round);
+      ring_broadcast_write(8'h41, 32'h3100_0000 * round + 32'h3FE);
       ring_broadcast_write(8'h42, 32'(round < 5 ? 1 : 0));
       apply_at_phase(round % 5);
       wait_cycles(100);
@@ -1204,6 +1328,65 @@ module loquat_duc_tb;
     $display("checked: core reset across the arrival of a frame and across the east hand-over; no hang,");
     $display("         no invented frame; %0d executed, %0d passed through, %0d lost", frames_executed,
              frames_passed, frames_lost);
+  endtask
+
+  // Timed read of a counter; returns once the frame is out at ring_tx
+  task automatic read_counter_at_phase(int node, logic [7:0] address, int target, output int id);
+    send_at_phase(read_frame(node, address), target, 0, id);
+    ring_drain();
+    if (!records[id].timed_done || phase_of(records[id].action_cycle) != target) begin
+      fail($sformatf("the read of %02h at node %0d was not sampled at slot phase %0d", address, node, target));
+    end
+  endtask
+
+  task automatic underflow_collision();
+    localparam int S = 5;
+    duc_band_fifo fifo;
+    int node;
+    logic [7:0] address;
+    int id;
+    longint sample_cycle;
+    int count_before;
+    int pushes_before;
+    fifo = model.column[S / 2].fifo[S % 2];
+    node = column_node(S / 2);
+    address = 8'h24 + 8'(8 * (S % 2));
+
+    // Stream 5 runs dry, so every pop from now on counts an underflow
+    source[S].retime(NEVER);
+    while (fifo.underflows < 3) wait_cycles(SLOT_CYCLES);
+
+    // Reads sampled before and after the pop of a slot
+    read_counter_at_phase(node, address, 0, id);
+    read_counter_at_phase(node, address, POP_PHASE + 1, id);
+
+    // A read sampled in the cycle of the pop, which finds the FIFO empty while
+    // the upstream pushes at the same edge: the read returns the old count, the
+    // counter holds 1, and the pushed sample is used in the next slot
+    send_at_phase(read_frame(node, address), POP_PHASE, 0, id);
+    while (records[id].action_cycle == NEVER) wait_cycles(1);
+    sample_cycle = records[id].action_cycle;
+    source[S].retime(sample_cycle + 1);
+    pushes_before = push_on_empty_pop[S];
+    while (cycle < sample_cycle - 1) wait_cycles(1);
+    count_before = fifo.underflows;
+    wait_cycles(1);
+    if (phase_of(sample_cycle) != POP_PHASE || count_before == 0 || fifo.underflows != 1
+        || !records[id].timed_done || records[id].timed_result[63:32] != 32'(count_before)
+        || push_on_empty_pop[S] != pushes_before + 1) begin
+      fail($sformatf("the collision case was not set up: phase %0d, count %0d then %0d, pushes on an empty pop %0d",
+                     phase_of(sample_cycle), count_before, fifo.underflows, push_on_empty_pop[S] - pushes_before));
+    end
+    ring_drain();
+    wait_cycles(200);
+    if (fifo.underflows != 1) fail($sformatf("the model counts %0d underflows after the gap, not 1", fifo.underflows));
+    read_stream_counters(S);
+    ring_drain();
+    $display("         UNDERFLOW read at slot phases 0, 2 and %0d of a dry stream; in the pop cycle the read",
+             POP_PHASE);
+    $display("         returned %0d and the counter then held 1; a push at the edge of a pop on the empty FIFO",
+             count_before);
+    $display("         counted an underflow and its sample was used in the next slot");
   endtask
 
   // Watchdog

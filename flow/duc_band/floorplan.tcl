@@ -101,7 +101,7 @@ source $::env(BAND_SCRIPT_DIR)/scan_swap.tcl
 
 # Expected final utilization
 # Repair first removes most of the ABC buffers counted here, then the tree,
-# hold buffers and timing repair add about 7%.
+# hold buffers and timing repair add about 8%.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -109,4 +109,4 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 puts [format "floorplan: cell area %.0f um2 with scan, core %.0f um2, %.1f%% now, %.1f%% expected at the end" \
-    $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] [expr {107.0 * $cell_area / $core_area}]]
+    $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] [expr {108.0 * $cell_area / $core_area}]]

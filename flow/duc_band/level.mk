@@ -24,7 +24,12 @@ BAND_STAGE = $(BAND_ROOT)/flow/scripts/stage.sh
 BAND_OPENROAD = openroad -no_init -no_splash -threads $(BAND_THREADS) -exit
 
 BAND_RTL = $(addprefix $(BAND_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BAND_DESIGN) 2>/dev/null))
-BAND_SETTINGS = $(BAND_ROOT)/flow/duc_band/config.mk $(BAND_ROOT)/flow/duc_band/level.mk
+# Settings
+# The ORFS command line is part of every stamp, so level.mk itself is not an
+# input. Settings from the clock tree on live in backend.mk, which only the
+# later stages hash.
+BAND_SETTINGS = $(BAND_ROOT)/flow/duc_band/config.mk
+BAND_BACKEND = $(BAND_SETTINGS) $(BAND_ROOT)/flow/duc_band/backend.mk
 
 # Stage inputs
 BAND_SYNTH_IN = $(BAND_DESIGN) $(BAND_RTL) $(BAND_ROOT)/constraints/duc_band.sdc $(BAND_SETTINGS)
@@ -34,15 +39,15 @@ BAND_FLOORPLAN_IN = $(BAND_RESULTS)/1_synth.odb $(BAND_RESULTS)/1_synth.sdc $(BA
 BAND_PLACE_IN = $(BAND_RESULTS)/2_floorplan.odb $(BAND_RESULTS)/2_floorplan.sdc $(BAND_SETTINGS) \
 	$(BAND_ROOT)/flow/duc_band/place.tcl $(BAND_ROOT)/flow/scripts/scan_stitch.tcl \
 	$(BAND_ROOT)/flow/duc_band/report.tcl
-BAND_CTS_IN = $(BAND_RESULTS)/3_place.odb $(BAND_RESULTS)/3_place.sdc $(BAND_SETTINGS) \
+BAND_CTS_IN = $(BAND_RESULTS)/3_place.odb $(BAND_RESULTS)/3_place.sdc $(BAND_BACKEND) \
 	$(BAND_ROOT)/constraints/duc_band.sdc \
 	$(BAND_ROOT)/flow/duc_band/cts_pre.tcl $(BAND_ROOT)/flow/duc_band/cts_post.tcl
-BAND_ROUTE_IN = $(BAND_RESULTS)/4_cts.odb $(BAND_RESULTS)/4_cts.sdc $(BAND_SETTINGS)
-BAND_FINAL_IN = $(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc $(BAND_SETTINGS)
-BAND_ABSTRACT_IN = $(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_final.sdc $(BAND_SETTINGS)
+BAND_ROUTE_IN = $(BAND_RESULTS)/4_cts.odb $(BAND_RESULTS)/4_cts.sdc $(BAND_BACKEND)
+BAND_FINAL_IN = $(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc $(BAND_BACKEND)
 
 .PHONY: duc_band-synth duc_band-floorplan duc_band-place duc_band-cts \
-	duc_band-route duc_band-final duc_band-abstract duc_band-check-floorplan
+	duc_band-route duc_band-final duc_band-abstract duc_band-view-slow duc_band-view-typ \
+	duc_band-view-fast duc_band-check-floorplan
 
 duc_band-synth:
 	$(BAND_STAGE) $(BAND_STAMPS)/synth "$(BAND_SYNTH_IN)" \
@@ -74,10 +79,30 @@ duc_band-final: duc_band-route
 		"$(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_final.gds $(BAND_RESULTS)/6_final.v" \
 		$(BAND_ORFS) do-finish do-gds
 
-duc_band-abstract: duc_band-final
-	$(BAND_STAGE) $(BAND_STAMPS)/abstract "$(BAND_ABSTRACT_IN)" \
-		"$(BAND_RESULTS)/duc_band.lef" \
-		$(BAND_ORFS) do-generate_abstract
+# Timing views and abstract
+# One session a corner, each loading only its own Liberty. The views are
+# written from the SDC without its driving cell (BAND_TIMING_VIEW).
+BAND_VIEW_IN = $(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_final.spef $(BAND_BACKEND) \
+	$(BAND_ROOT)/constraints/duc_band.sdc $(BAND_ROOT)/flow/duc_band/abstract.tcl
+BAND_VIEW = $(BAND_ORFS) run RUN_SCRIPT=$(BAND_ROOT)/flow/duc_band/abstract.tcl \
+	CORNERS= BAND_TIMING_VIEW=1
+
+duc_band-abstract: duc_band-view-slow duc_band-view-typ duc_band-view-fast
+
+duc_band-view-slow: duc_band-final
+	$(BAND_STAGE) $(BAND_STAMPS)/view_slow "$(BAND_VIEW_IN)" \
+		"$(BAND_RESULTS)/duc_band_slow.lib $(BAND_RESULTS)/duc_band.lef" \
+		$(BAND_VIEW) CORNER=WC BAND_VIEW=slow RUN_LOG_NAME_STEM=7_view_slow
+
+duc_band-view-typ: duc_band-final
+	$(BAND_STAGE) $(BAND_STAMPS)/view_typ "$(BAND_VIEW_IN)" \
+		"$(BAND_RESULTS)/duc_band_typ.lib" \
+		$(BAND_VIEW) CORNER=TC BAND_VIEW=typ RUN_LOG_NAME_STEM=7_view_typ
+
+duc_band-view-fast: duc_band-final
+	$(BAND_STAGE) $(BAND_STAMPS)/view_fast "$(BAND_VIEW_IN)" \
+		"$(BAND_RESULTS)/duc_band_fast.lib" \
+		$(BAND_VIEW) CORNER=BC BAND_VIEW=fast RUN_LOG_NAME_STEM=7_view_fast
 
 duc_band-check-floorplan: duc_band-place
 	$(BAND_OPENROAD) $(BAND_ROOT)/scripts/check_floorplan_band.tcl

@@ -34,6 +34,9 @@ export ASAP7_USE_VT = LVT RVT
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(DUC_BAND_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(DUC_BAND_SLOW_LIB)
 export SYNTH_HIERARCHICAL = 0
+# The reset and apply trees keep one flop per column only if their branches
+# stay modules of their own through synthesis.
+export SYNTH_KEEP_MODULES = duc_reset_branch duc_apply_branch
 # The kit's full-adder map builds the merge's 17-bit sums as ripple chains of
 # FAx1 cells, about 830 ps from the partition pin at SS. Without it ABC maps
 # the adds for the clock. The period is given here because ORFS does not read

@@ -32,16 +32,17 @@ TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell python3 -c 'import json,sys; print(" 
 TOP_SETTINGS = $(TOP_ROOT)/flow/loquat_duc/config.mk
 
 # Stage inputs
+# The partition's Liberty views time every stage, so each stage lists them.
 TOP_SYNTH_IN = $(TOP_DESIGN) $(TOP_RTL) $(TOP_ROOT)/constraints/loquat_duc.sdc $(TOP_SETTINGS) \
 	$(TOP_BAND_VIEW_FILES) $(TOP_WORK)/duc_band_stub.v
-TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) \
+TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES) \
 	$(TOP_ROOT)/flow/loquat_duc/geometry.tcl $(TOP_ROOT)/flow/loquat_duc/macros.tcl $(TOP_ROOT)/flow/loquat_duc/pins.tcl \
 	$(TOP_ROOT)/flow/loquat_duc/pdn.tcl
-TOP_PLACE_IN = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
+TOP_PLACE_IN = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES) \
 	$(TOP_ROOT)/flow/loquat_duc/geometry.tcl $(TOP_ROOT)/flow/loquat_duc/report.tcl
-TOP_CTS_IN = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS)
-TOP_ROUTE_IN = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS)
-TOP_FINAL_IN = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SETTINGS)
+TOP_CTS_IN = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES)
+TOP_ROUTE_IN = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES)
+TOP_FINAL_IN = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES)
 
 .PHONY: loquat_duc-band-stub loquat_duc-synth loquat_duc-floorplan loquat_duc-place loquat_duc-cts \
 	loquat_duc-route loquat_duc-final loquat_duc-check-floorplan
