@@ -5,10 +5,13 @@ export TMPDIR := /tmp
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_OUT := build/ci
 
-.PHONY: all ci filters bench early signoff clean-ci
+.PHONY: all filters xcheck bench signoff ci ci-filters ci-xcheck ci-band-function \
+	ci-top-function ci-band-place ci-top-early
 
-all: loquat_duc-place
+all: loquat_duc-final
 
 -include flow/duc_band/level.mk
 -include flow/loquat_duc/level.mk
@@ -17,10 +20,45 @@ all: loquat_duc-place
 filters:
 	$(PYTHON) model/duc_filters.py --check
 
-# Testbenches through sign-off, both levels
-bench:
-	$(SIGNOFF) run signoff/duc_band.toml --only lock,design,bench --out build/ci/duc_band_bench
-	$(SIGNOFF) run signoff/loquat_duc.toml --only lock,design,bench --out build/ci/loquat_duc_bench
+# Four-state run of the top RTL
+xcheck:
+	scripts/xcheck.sh
 
-# Continuous integration, as .ci/run calls it
-ci: filters bench
+# Both testbenches through sign-off
+bench:
+	$(SIGNOFF) run signoff/duc_band.toml --only lock,design,bench --out build/bench_band
+	$(SIGNOFF) run signoff/loquat_duc.toml --only lock,design,bench --out build/bench_top
+
+# Every level to GDS, then the full sign-off of each
+signoff: duc_band-abstract loquat_duc-final
+	$(SIGNOFF) run signoff/duc_band.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/loquat_duc.toml -j $(SIGNOFF_JOBS)
+	scripts/xcheck.sh
+	$(MAKE) duc_band-check-floorplan loquat_duc-check-floorplan
+
+# Continuous integration
+# The function checks and the partition's flow run side by side, each with
+# its own log under build/ci.
+ci:
+	mkdir -p $(CI_OUT)
+	$(MAKE) -j 4 --output-sync=target ci-filters ci-xcheck ci-band-function ci-top-function ci-band-place
+
+ci-filters:
+	$(PYTHON) model/duc_filters.py --check > $(CI_OUT)/filters.log 2>&1 || { tail -40 $(CI_OUT)/filters.log; exit 1; }
+	tail -3 $(CI_OUT)/filters.log
+
+ci-xcheck:
+	scripts/xcheck.sh > $(CI_OUT)/xcheck.log 2>&1 || { tail -20 $(CI_OUT)/xcheck.log; exit 1; }
+	grep '^XCHECK' $(CI_OUT)/xcheck.log
+
+ci-band-function:
+	$(SIGNOFF) run signoff/duc_band.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/duc_band_function
+
+ci-top-function:
+	$(SIGNOFF) run signoff/loquat_duc.toml --only lock,design,bench,mutants -j 3 --out $(CI_OUT)/loquat_duc_function
+
+# Partition through global placement, its floor plan check and its early sign-off
+ci-band-place:
+	$(MAKE) duc_band-place BAND_THREADS=6 > $(CI_OUT)/duc_band_place.log 2>&1 || { tail -40 $(CI_OUT)/duc_band_place.log; exit 1; }
+	$(MAKE) duc_band-check-floorplan BAND_THREADS=2
+	$(SIGNOFF) run signoff/duc_band.toml --early build/duc_band/results/asap7/duc_band/base/3_place.odb --out $(CI_OUT)/duc_band_early

@@ -1179,8 +1179,11 @@ module loquat_duc_tb;
     wait_cycles(5 * 150);
     expect_no_saturation("steady state");
 
-    // Full-scale DC mixed at 315 degrees saturates every mixer and lane in
-    // every cycle, long enough for the counters to stop at their limit
+    // Full-scale DC through a FIR with two full-scale taps, mixed at 315
+    // degrees, saturates every CIC output, mixer and lane in every cycle, long
+    // enough for those counters to stop at their limit
+    ring_broadcast_write(8'h48 + 8'((NTAPS - 1) / 2), 32'h7FFF);
+    ring_broadcast_write(8'h48 + 8'((NTAPS - 3) / 2), 32'h7FFF);
     ring_broadcast_write(8'h40, 32'h0);
     ring_broadcast_write(8'h41, 32'hE000_0000);
     apply_config();
@@ -1189,10 +1192,11 @@ module loquat_duc_tb;
     for (int s = 0; s < STREAMS; s++) source[s].zero_from = source[s].next_index;
     wait_cycles(300);
     for (int s = 0; s < STREAMS; s++) begin
-      if (model.band[s].mixer_saturations != COUNTER_LIMIT
+      if (model.band[s].cic_saturations != COUNTER_LIMIT || model.band[s].mixer_saturations != COUNTER_LIMIT
           || model.column[s / 2].lane_saturations != COUNTER_LIMIT) begin
-        fail($sformatf("stream %0d: the model counts %0d mixer and %0d lane saturations, not the limit", s,
-                       model.band[s].mixer_saturations, model.column[s / 2].lane_saturations));
+        fail($sformatf("stream %0d: the model counts %0d CIC, %0d mixer and %0d lane saturations, not the limit", s,
+                       model.band[s].cic_saturations, model.band[s].mixer_saturations,
+                       model.column[s / 2].lane_saturations));
       end
     end
     for (int repeat_read = 0; repeat_read < 2; repeat_read++) begin
@@ -1201,7 +1205,7 @@ module loquat_duc_tb;
     end
     ring_drain();
     $display("checked: full-scale complex tones at DC, 0.2 and 0.25 Fs_in in both directions, no partition");
-    $display("         saturation; then mixer and lane saturation in every cycle, counters held at %0d",
+    $display("         saturation; then CIC, mixer and lane saturation in every cycle, counters held at %0d",
              COUNTER_LIMIT);
   endtask
 

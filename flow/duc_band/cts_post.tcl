@@ -11,5 +11,15 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Tree by corner, then slack
+# report_clock_skew counts the clock gate's own pin as a sink, which the
+# tree reaches about 150 ps before the registers, so the spread between
+# registers is read from the latency report of each corner.
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene
+}
 report_worst_slack -max
 report_worst_slack -min
+report_tns -max
+report_tns -min

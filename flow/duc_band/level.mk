@@ -42,10 +42,11 @@ BAND_PLACE_IN = $(BAND_RESULTS)/2_floorplan.odb $(BAND_RESULTS)/2_floorplan.sdc 
 BAND_CTS_IN = $(BAND_RESULTS)/3_place.odb $(BAND_RESULTS)/3_place.sdc $(BAND_BACKEND) \
 	$(BAND_ROOT)/constraints/duc_band.sdc \
 	$(BAND_ROOT)/flow/duc_band/cts_pre.tcl $(BAND_ROOT)/flow/duc_band/cts_post.tcl
-BAND_ROUTE_IN = $(BAND_RESULTS)/4_cts.odb $(BAND_RESULTS)/4_cts.sdc $(BAND_BACKEND)
+BAND_GRT_IN = $(BAND_RESULTS)/4_cts.odb $(BAND_RESULTS)/4_cts.sdc $(BAND_BACKEND)
+BAND_ROUTE_IN = $(BAND_RESULTS)/5_1_grt.odb $(BAND_RESULTS)/5_1_grt.sdc $(BAND_BACKEND)
 BAND_FINAL_IN = $(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc $(BAND_BACKEND)
 
-.PHONY: duc_band-synth duc_band-floorplan duc_band-place duc_band-cts \
+.PHONY: duc_band-synth duc_band-floorplan duc_band-place duc_band-cts duc_band-grt \
 	duc_band-route duc_band-final duc_band-abstract duc_band-view-slow duc_band-view-typ \
 	duc_band-view-fast duc_band-check-floorplan
 
@@ -69,14 +70,21 @@ duc_band-cts: duc_band-place
 		"$(BAND_RESULTS)/4_cts.odb $(BAND_RESULTS)/4_cts.sdc" \
 		$(BAND_ORFS) do-cts
 
-duc_band-route: duc_band-cts
+# Global routing is a stage of its own, so that congestion and timing can be
+# judged before the detailed route.
+duc_band-grt: duc_band-cts
+	$(BAND_STAGE) $(BAND_STAMPS)/grt "$(BAND_GRT_IN)" \
+		"$(BAND_RESULTS)/5_1_grt.odb $(BAND_RESULTS)/5_1_grt.sdc" \
+		$(BAND_ORFS) do-5_1_grt
+
+duc_band-route: duc_band-grt
 	$(BAND_STAGE) $(BAND_STAMPS)/route "$(BAND_ROUTE_IN)" \
 		"$(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc" \
-		$(BAND_ORFS) do-route
+		$(BAND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 duc_band-final: duc_band-route
 	$(BAND_STAGE) $(BAND_STAMPS)/final "$(BAND_FINAL_IN)" \
-		"$(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_final.gds $(BAND_RESULTS)/6_final.v" \
+		"$(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_final.gds $(BAND_RESULTS)/6_final.v $(BAND_RESULTS)/6_final.spef" \
 		$(BAND_ORFS) do-finish do-gds
 
 # Timing views and abstract

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at SS with 5% OCV
+and 30 ps setup uncertainty, from the flow's own timer unless the row says
+sign-off. Area is standard-cell area with taps. A dash means the stage did
+not produce the figure.
+
+========================== ============ ========= ========= ========= ========= ===== =========== ====================
+run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
+========================== ============ ========= ========= ========= ========= ===== =========== ====================
+band-1 (NTAPS 11)          synthesis    -         -         -         -         -     5,617       `band_synthesis`_
+band-2 (NTAPS 11, 86 um)   placement    +12.8     0.0       -         -         -     -           `band_placement`_
+band-3 (NTAPS 11, 81 um)   placement    -9.1      -76.9     -         -         -     5,802       `band_placement`_
+band-4 (NTAPS 7)           synthesis    -         -         -         -         -     5,247       `band_synthesis`_
+band-5 (NTAPS 7, 78 um)    placement    +37.1     0.0       -         -         -     5,454       `band_placement`_
+top-1 (stand-in view)      placement    -98.7     -         -         -         -     -           `top_placement`_
+top-3 (views3)             placement    -370.1    -         -         -         -     -           `top_placement`_
+top-4 (views3)             placement    -99.9     -25,800   -15.7 FF  -         -     3,470       `top_placement`_
+========================== ============ ========= ========= ========= ========= ===== =========== ====================
+
+.. _band_synthesis: band_synthesis.rst
+.. _band_placement: band_placement.rst
+.. _top_placement: top_placement.rst

@@ -1,0 +1,40 @@
+Partition placement
+===================
+
+The partition's core is sized so that the standard-cell area at the end of the
+flow is 58% of it. The first sizing (run band-2, 86.4 x 140.4 um, NTAPS 11)
+assumed 15% growth from synthesis. Placement came out at 48.2% utilization
+with a worst slack of +12.8 ps, because repair at the floorplan removed most of
+the 4,271 ABC buffers. The floor plan check failed it::
+
+    FAIL utilization: 48.2% ... window 50% to 58%
+
+Run band-3 re-derived the core from the placed area plus about 7% for the
+clock tree, hold buffers and repair, giving 81.0 x 135.0 um. It placed at
+53.1% with a worst slack of -9.1 ps (TNS -76.9 ps). The worst paths were the
+mixer's round-and-saturate stage (``u_mixer.g_sample[1].u_q_cos.product[7]``
+to ``m_data``, depth 24) and the FIR's round and saturate into the first comb,
+both without any timing repair yet.
+
+After NTAPS went to 7 and the ring node's first stage became a plain pin
+register, run band-5 used a core of 78.3 x 129.6 um (die 80.46 x 131.76 um).
+
+=========================== ========= ========= =========
+figure                      band-2    band-3    band-5
+=========================== ========= ========= =========
+core (um)                   86.4x140.4 81.0x135.0 78.3x129.6
+cells, taps excluded        -         40,379    38,226
+utilization (%)             48.2      53.1      53.7
+worst setup slack (ps)      +12.8     -9.1      +37.1
+SLVT share of cells (%)     -         6.1       6.9
+=========================== ========= ========= =========
+
+Both scan chains are stitched at placement (2 x 2,498 flops in band-3). Note
+that the worst paths of band-5 end on scan enable pins, which the flow times
+with ``scan_en`` free, so the functional paths have more than 37 ps to spare.
+Clock tree, routing and the sign-off timer have not been run on band-5 yet.
+
+.. image:: band_place.png
+
+The picture is run band-5, drawn by ``scripts/layout_png.py`` from the placed
+database's DEF.
