@@ -91,6 +91,10 @@ set unplaced 0
 set blocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fill and decap cells are not logic, and a finished database is full of them.
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$inst isPlaced]} {
         incr unplaced

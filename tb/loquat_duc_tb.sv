@@ -306,17 +306,15 @@ module loquat_duc_tb;
         duc_delay_line line;
         fifo = model.column[s / 2].fifo[s % 2];
         line = model.column[s / 2].line[s % 2];
-        if (phase == 0) begin
-          if (c > first_boundary) begin
-            slot_pairs_t pairs;
-            model.band[s].slot(read_value[s], pairs);
-            for (int k = 0; k < PAIRS_PER_SLOT; k++) begin
-              mdata[s][(c + PARTITION_LATENCY + k) % 64] = pairs[k];
-            end
+        if (phase == 0) fifo.start_check();
+        if (phase == (VALID_PHASE + 1) % SLOT_CYCLES && c > first_boundary) begin
+          slot_pairs_t pairs;
+          model.band[s].slot(read_value[s], pairs);
+          for (int k = 0; k < PAIRS_PER_SLOT; k++) begin
+            mdata[s][(c + PARTITION_LATENCY + k) % 64] = pairs[k];
           end
         end
         if (phase == POP_PHASE) begin
-          fifo.start_check();
           if (fifo.started && fifo.count() == 0 && transfer[s]) push_on_empty_pop[s]++;
           popped[s] = fifo.pop();
           if (fifo.started && !first_used_seen[s]) begin
@@ -348,12 +346,16 @@ module loquat_duc_tb;
   // Forwarded lane clocks are core_clk inverted
   always @(posedge core_clk) begin
     #(core_period_ns / 4.0);
-    if (cycle >= CHECK_FROM && lane_fclk !== 4'b0000) fail($sformatf("lane_fclk is %b in the high phase of core_clk", lane_fclk));
+    if (cycle >= CHECK_FROM && lane_fclk !== 4'b0000) begin
+      fail($sformatf("lane_fclk is %b in the high phase of core_clk", lane_fclk));
+    end
   end
 
   always @(negedge core_clk) begin
     #(core_period_ns / 4.0);
-    if (cycle >= CHECK_FROM && lane_fclk !== 4'b1111) fail($sformatf("lane_fclk is %b in the low phase of core_clk", lane_fclk));
+    if (cycle >= CHECK_FROM && lane_fclk !== 4'b1111) begin
+      fail($sformatf("lane_fclk is %b in the low phase of core_clk", lane_fclk));
+    end
   end
 
   // Core reset control
@@ -544,7 +546,9 @@ module loquat_duc_tb;
     end
     ring_reset_edges = 0;
     if (ring_tx_sof === 1'b1) begin
-      if (receive_count >= 0 && receive_count < 8) fail($sformatf("frame cut after %0d bytes at ring_tx", receive_count));
+      if (receive_count >= 0 && receive_count < 8) begin
+        fail($sformatf("frame cut after %0d bytes at ring_tx", receive_count));
+      end
       receive_count = 0;
     end
     if (receive_count >= 0 && receive_count < 8) begin
@@ -590,7 +594,8 @@ module loquat_duc_tb;
       end
       fail($sformatf("frame %0d at ring_tx is %s; sent %s, model %s", id, frame_text(frame),
                      frame_text(records[id].frame),
-                     frame_text((records[id].outcomes & OUTCOME_EXECUTED) ? executed : pass_through(records[id].frame))));
+                     frame_text((records[id].outcomes & OUTCOME_EXECUTED) ? executed
+                                                                           : pass_through(records[id].frame))));
       void'(pending.pop_front());
       return;
     end
@@ -680,7 +685,7 @@ module loquat_duc_tb;
     end
     reset_zero_cycle = 0;
     wait_cycles(30);
-    ring_cycles(1);
+    ring_cycles(RING_RESET_CYCLES);
     ring_rst_n = 1'b1;
     ring_cycles(4);
     release_core_reset();
@@ -1109,11 +1114,13 @@ module loquat_duc_tb;
     $display("         injection enables cleared after use; injection written at every slot phase");
   endtask
 
-  task automatic expect_underflows(int expected, string when);
+  task automatic expect_underflows(int least, int most, string when);
     for (int s = 0; s < STREAMS; s++) begin
-      if (model.column[s / 2].fifo[s % 2].underflows != expected) begin
-        fail($sformatf("%s: the model counts %0d underflows on stream %0d, the case needs %0d", when,
-                       model.column[s / 2].fifo[s % 2].underflows, s, expected));
+      int count;
+      count = model.column[s / 2].fifo[s % 2].underflows;
+      if (count < least || count > most) begin
+        fail($sformatf("%s: the model counts %0d underflows on stream %0d, the case needs %0d to %0d", when, count,
+                       s, least, most));
       end
       read_stream_counters(s);
     end
@@ -1127,17 +1134,18 @@ module loquat_duc_tb;
     // Late start on every stream, staggered
     for (int s = 0; s < STREAMS; s++) source[s].start(cycle + 300 + 37 * s, 0);
     wait_cycles(1000);
-    expect_underflows(0, "late start");
+    expect_underflows(0, 0, "late start");
 
     // One sample a slot late on every stream
     for (int s = 0; s < STREAMS; s++) source[s].late[source[s].next_index + 10 + s] = 5;
     wait_cycles(300);
-    expect_underflows(0, "one sample one slot late");
+    expect_underflows(0, 0, "one sample one slot late");
 
-    // A real gap of one slot on every stream
-    for (int s = 0; s < STREAMS; s++) source[s].late[source[s].next_index + 10 + s] = 10;
+    // A real gap on every stream, one or two slots long depending on how full
+    // the stream keeps its FIFO
+    for (int s = 0; s < STREAMS; s++) source[s].late[source[s].next_index + 10 + s] = 15;
     wait_cycles(300);
-    expect_underflows(1, "one sample two slots late");
+    expect_underflows(1, 2, "one sample three slots late");
 
     // Longer gaps that end with a full FIFO
     source[2].late[source[2].next_index + 5] = 31;
@@ -1147,7 +1155,7 @@ module loquat_duc_tb;
     read_stream_counters(6);
     ring_drain();
     $display("checked: late start counts nothing, a sample one slot late counts nothing and shifts nothing,");
-    $display("         a gap counts once and realigns by catch-up, longer gaps against a full FIFO;");
+    $display("         a gap counts its empty slots and realigns by catch-up, longer gaps against a full FIFO;");
     underflow_collision();
   endtask
 
@@ -1260,9 +1268,9 @@ module loquat_duc_tb;
     ring_drain();
     for (int a = 0; a < LANES; a++) ring_read(column_node(a), 8'h35);
     ring_drain();
-    $display("checked: training words on every lane, A at %0d cycles after the copy in phase %0d, then B and A",
-             TRAIN_LATENCY, phase_of(copy));
-    $display("         alternating; data back after the next apply; lane saturation counted in training");
+    $display("checked: training words on every lane, A at %0d cycles after the copy at the slot boundary,",
+             TRAIN_LATENCY);
+    $display("         then B and A alternating; data back after the next apply; lane saturation counted in training");
   endtask
 
   task automatic run_apply_phase();

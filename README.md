@@ -5,32 +5,69 @@ Eight band streams (four antennas, two bands) arrive at 215.04 MS/s, pass
 through SRAM delay-alignment lines and eight identical band partitions (FIR,
 CIC interpolator by 10, NCO and mixer), and are summed per antenna onto four
 DAC lanes of two complex 16-bit samples per cycle (2.1504 GS/s). The block is
-implemented in ASAP7 at 1.0752 GHz (SS) with OpenROAD-flow-scripts.
+implemented in ASAP7 at 1.0752 GHz (930 ps at SS) with OpenROAD-flow-scripts,
+as a top `loquat_duc` with eight copies of one hardened partition `duc_band`.
 
-The design is not signed off. The status below names the runs behind each
-figure.
+![placed top](runs/top_place.png)
+
+The picture is the placed top (run top-4) on a temporary partition view.
+
+## Status
+
+The design is **not signed off**. The RTL of both levels, the reference model
+and both testbenches are complete and pass under the sign-off command's
+function checks. The partition is placed and is being taken through clock
+tree and routing. The top is placed on a temporary partition view. Clock
+trees, routing, GDS and the full sign-off runs are still to come. The RTL is
+not frozen.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk period | 930 ps | not yet placed | |
+| core_clk | 930 ps at SS | partition placed, worst slack +37.1 ps (flow timer) | band-5 |
+| | | top placed, worst slack -28.0 ps without the lane ports (estimate on a temporary partition view) | top-4 |
+| lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
+| partition cells | planned 27,000, limit 54,000 | 40,958 after synthesis (NTAPS 7) | band-4 |
+| top's own cells | planned 15,000, limit 30,000 | 23,708 placed, taps excluded | top-4 |
+| partition utilization | 58% | 53.7% at placement, 57.7% expected at the end | band-5 |
+| channel between partitions | at most 12 um | 11.88 to 11.93 um | top-4 |
+| outline | strip of about 5:1 | 946 x 196 um (4.8:1) on the 11-tap view; about 925 x 191 um with the 7-tap partition | top-4 |
+| SLVT share | at most 32% | 6.9% in the partition | band-5 |
+| FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
+| NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
+| lane window, lane clock spread, skew, insertion, static IR drop, DRC, LVS | see doc/plan.rst | not measured yet | |
 
-## Layout
-
-No layout picture yet.
+Run records are in [runs/](runs/README.rst), and the verification status in
+[doc/verification.rst](doc/verification.rst).
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-Verilator, Icarus Verilog, OpenROAD and KLayout, and Python 3 with numpy.
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
+read_slang, Verilator, Icarus Verilog, OpenROAD, KLayout with its Python
+module, and Python 3 with numpy.
 
 ## Test command
 
     bash .ci/run
 
-## Layout of the repository
+It checks the filter design, runs the four-state check, runs both testbenches
+with coverage and mutants through `signoff run --only`, and takes the partition
+through global placement with its floor plan check and `signoff run --early`.
+The top's floor plan check and early sign-off need the partition's routed
+views, so they run in `make signoff`, not in CI.
+
+## Building
+
+| command | result |
+|---|---|
+| `make duc_band-place` | partition through placement in build/duc_band |
+| `make duc_band-abstract` | partition routed, GDS, LEF and Liberty per corner |
+| `make loquat_duc-place` | top through placement, after the partition's views |
+| `make signoff` | every level to GDS, then the sign-off command and the project's own checks |
+
+## Repository
 
 | folder | contents |
 |---|---|
@@ -40,6 +77,7 @@ Verilator, Icarus Verilog, OpenROAD and KLayout, and Python 3 with numpy.
 | tests/ | the project's own checks and their inputs |
 | constraints/ | SDC by level and mode |
 | flow/ | ORFS configuration and hook scripts per level |
-| signoff/ | sign-off configurations, locked limits and open items |
-| doc/ | specification, interface, design review, integration notes |
+| signoff/ | sign-off configurations and locked limits |
+| scripts/ | floor plan checks, four-state run, layout pictures |
+| doc/ | plan, interface, verification, design review |
 | runs/ | run table and run records |
