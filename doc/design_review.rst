@@ -6,7 +6,8 @@ who worked concrete cases through it. A second review of the plan added cases
 S1 to S3. Each finding below gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Bench runs are named
 by their plusargs (``test=NAME`` of ``tb/loquat_duc_tb.sv``). The status column
-says whether the covering test has run and passed on the current design.
+says whether the covering test has run and passed on the current design, as
+of the runs listed in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ says whether the covering test has run and passed on the current design.
      - Pass-through subtracts 13, flags frames with a count below 13 as
        errors, and switches only between frames.
      - ``test=core_reset`` (every frame at ``ring_tx`` checked)
-     - open
+     - pass
    * - R2
      - The slot enable was held off in reset, so registers behind
        ``duc_clkgate`` kept their state. After full-scale DC the lossless
@@ -35,7 +36,7 @@ says whether the covering test has run and passed on the current design.
      - Every clock gate is forced open while its domain's reset is asserted
        (inside ``duc_clkgate``).
      - ``test=core_reset`` (full-scale DC before, zero after, lanes return to zero)
-     - open
+     - pass
    * - R3
      - A toggle synchronizer whose sender was reset alone after an odd number
        of frames made the receiver load a zero or stale frame.
@@ -43,7 +44,7 @@ says whether the covering test has run and passed on the current design.
      - Four-phase request and acknowledge, both sides reset to idle, each side
        ignoring the other while that side is in reset.
      - ``test=ring_reset``, ``test=core_reset``
-     - open
+     - pass
    * - R4
      - The kit's behavioural SRAM ORs each write into the old word and starts
        at X, so every read is X and the bench cannot pass.
@@ -52,7 +53,7 @@ says whether the covering test has run and passed on the current design.
        the macro model in both sign-off configurations. ``ce_in`` low in reset,
        read register loaded only in the cycle after a read.
      - ``test=delay`` (D = 1 and 2,048 past the second lap), gate simulation
-     - open
+     - pass (RTL); gate simulation not run
    * - R5
      - The kit's recorded drop with one source point per bump, scaled to this
        block's power density, is about 3.4%, above the 2.5% top share.
@@ -68,14 +69,14 @@ says whether the covering test has run and passed on the current design.
      - FIR DC gain 0.512, CIC output bits [24:9], chain gain 1.0 with its
        ripple below 1.0, saturation counted per band.
      - ``test=fullscale``, ``model/duc_filters.py --check``
-     - open
+     - pass
    * - R7
      - The fill counter restarted at each change of D, so trimming D by one
        muted the stream for 5.6 us.
      - medium
      - The fill counter counts writes since reset only.
      - ``test=delay`` (D changed by one on a running stream)
-     - open
+     - pass
    * - R8
      - With a time-shared FIR, an apply in the middle of a slot gave one
        output computed half with old and half with new coefficients.
@@ -83,7 +84,7 @@ says whether the covering test has run and passed on the current design.
      - Each node holds ``cfg_apply`` to its next slot boundary, the same cycle
        in every stream.
      - ``test=apply_phase`` (apply at each of the five slot phases)
-     - open
+     - pass
    * - R9
      - The lane window left out sign-off's 5% derate on the paths after the
        lane net, about 127 ps each at SS.
@@ -105,13 +106,13 @@ says whether the covering test has run and passed on the current design.
      - low
      - Underflows count only once the stream has started.
      - ``test=underflow`` (late start, zero count)
-     - open
+     - pass
    * - R12
      - Read pins of a turned SRAM lay at the wrong end of the row.
      - low
      - Superseded by R13, which removed the SRAM rows.
-     - floorplan check in CI
-     - not run
+     - top floor plan check
+     - superseded
    * - R13
      - The plan turned the SRAMs by 90 degrees. In a FinFET kit a macro can be
        mirrored but not turned, and its M4 supply stripes would never meet the
@@ -119,8 +120,8 @@ says whether the covering test has run and passed on the current design.
      - high
      - SRAMs stand upright (R0 or MY) at the outer ends of each column, and
        the die becomes about 843 x 172 um.
-     - floorplan check in CI (every macro R0 or MY), sign-off ``grid``
-     - open
+     - top floor plan check (every macro R0 or MY), sign-off ``grid``
+     - pass on the placed top (run top-4); not in CI
    * - S1
      - One late band sample put a stream one slot behind the other seven for
        good, because each pop emptied the FIFO and nothing restored the
@@ -129,7 +130,7 @@ says whether the covering test has run and passed on the current design.
      - A stream starts only with two samples queued, and after an underflow
        one late sample is dropped for each zero inserted.
      - ``test=underflow`` (one late sample, then a real gap)
-     - open
+     - pass
    * - S2
      - Core reset during an incoming frame left the ring side's request
        raised, so after the reset the handshake could hang or execute a stale
@@ -139,7 +140,7 @@ says whether the covering test has run and passed on the current design.
        passes that frame east, and requests again only after acknowledge is
        low.
      - ``test=bridge_race``
-     - open
+     - pass
    * - S3
      - Core reset cleared the east holding register while the ring side was
        copying it, which sent an all-zero frame with count 0 to the next
@@ -148,4 +149,4 @@ says whether the covering test has run and passed on the current design.
      - Holding registers are not reset and are loaded only while the
        handshake is idle.
      - ``test=bridge_race``
-     - open
+     - pass
