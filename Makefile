@@ -38,7 +38,8 @@ signoff: duc_band-abstract loquat_duc-final
 
 # Continuous integration
 # The function checks and the partition's flow run side by side, each with
-# its own log under build/ci.
+# its own log under build/ci. The flow steps run with -j 1, because the
+# ORFS stages of one level must not start side by side.
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -j 4 --output-sync=target ci-filters ci-xcheck ci-band-function ci-top-function ci-band-place
@@ -59,6 +60,6 @@ ci-top-function:
 
 # Partition through global placement, its floor plan check and its early sign-off
 ci-band-place:
-	$(MAKE) duc_band-place BAND_THREADS=6 > $(CI_OUT)/duc_band_place.log 2>&1 || { tail -40 $(CI_OUT)/duc_band_place.log; exit 1; }
-	$(MAKE) duc_band-check-floorplan BAND_THREADS=2
+	$(MAKE) -j 1 duc_band-place BAND_THREADS=6 > $(CI_OUT)/duc_band_place.log 2>&1 || { tail -40 $(CI_OUT)/duc_band_place.log; exit 1; }
+	$(MAKE) -j 1 duc_band-check-floorplan BAND_THREADS=2
 	$(SIGNOFF) run signoff/duc_band.toml --early build/duc_band/results/asap7/duc_band/base/3_place.odb --out $(CI_OUT)/duc_band_early

@@ -277,3 +277,64 @@ each lane's 65 pins are centred on the south edge under its column's centre
 channel in the DAC's bit order. The SRAM's read pins lie on the lower 67.5 um of
 its pin edge, beside the partition's lower half, so each 39-bit read bus crosses
 only its 8 um stream channel.
+
+Power
+-----
+
+A partition carries M1/M2 rails and M5/M6 straps, with its supply pins on M6
+and nothing above. The top adds M7 straps (0.544 um on a 10.8 um pitch) over
+everything, landing on the partitions' M6 pins and on the SRAMs' grids, whose
+horizontal M4 pin stripes are crossed by M5 macro straps. An M8/M9 mesh of
+1.6 um straps runs under the chip's bump rows and columns, VDD at 25 + 50k um
+and VSS at 50k um. For sign-off each bump is given as source points over its
+16 um pad on the M9 straps. The 3% static drop is shared as 2.5% at the top
+and 0.5% in a partition, at 3 mW per SRAM. The kit's record of 2.7% drop at
+1.6 W/mm2 with one point per bump, scaled to this block's density, is above
+the top's share, so the mesh widths are first estimates that the first
+measured grid will set.
+
+Sizes and margins
+-----------------
+
+**Cycle.** The period is 930 ps at SS. Sign-off takes 30 ps of setup
+uncertainty and a 5% derate on cells and nets (10% on the SRAMs, whose views
+are typical only), which leaves about 750 ps of logic per stage after
+clock-to-output, the scan multiplexer and setup. The mixer's multipliers take
+three stages, and the 32-bit loops one stage each. The SRAM's 218 ps
+clock-to-output (240 ps with its derate) goes into a register about 20 um
+away.
+
+**Partition.** Synthesis at 930 ps with NTAPS = 7 gives 5,247 um2 in 40,958
+cells. The scan swap, clock tree, hold buffers and repair are expected to
+bring it to about 5,850 um2, which at 58% needs a core of 10,090 um2. At an
+aspect of about 0.6 the core is 78.3 x 129.6 um (10,148 um2, 57.7% expected
+at the end), and the partition with its pin ring is 80.46 x 131.76 um.
+
+**Outline.** A column is 2 x 20.33 (SRAMs) + 2 x 8 (stream channels)
++ 2 x 80.46 (partitions) + 11.9 (centre channel) = 229.5 um, and four columns
+with 3.4 um at each end give a width of about 925 um. The height is the 16 um
+south strip, the 131.76 um partition and the 40 um north region, plus the
+rows' margins, about 191 um. The die is therefore about 925 x 191 um
+(0.177 mm2, 4.8:1). It is taller than one SRAM (166.6 um), because the
+partition needs more area than planned, and it keeps the plan's aspect of
+about 5:1 by staying one partition tall.
+
+**Lane window.** The pins allow data to change within +-40 ps of the lane
+clock's falling edge. After 8 ps of hold and 30 ps of setup uncertainty the
+window is [-32, +10] ps, and the 5% derate on the paths after the lane net
+(about 127 ps each side at SS) leaves about [-19, -3] ps at SS and
+[-28, +6] ps at FF. Sink skew on a lane net is therefore held to 6 ps, and the
+paths after the split are kept short.
+
+**Clock tree.** Insertion is at most 600 ps from the core_clk pin to any flop
+and 350 ps inside a partition, so at most 250 ps from the pin to a partition's
+clock pin. Skew is at most 80 ps in a partition and 100 ps over the block.
+Every register on a top port path lies within 40 ps of the mean arrival of the
+top's registers at SS, TT and FF, inside sign-off's 46.5 ps, and the lane nets
+take their balancing delay before the split to the forwarded clock. The four
+lane clocks lie within 250 ps of each other.
+
+**Cells.** SLVT is held to 32% of the cells at each level. The planned sizes
+were 27,000 cells per partition and 15,000 for the top's own logic (231,000 in
+all). The runs record what synthesis gave (see the run records of the
+partition's synthesis and of the top's placement).

@@ -53,15 +53,21 @@ proc um {value} {
     return [expr {$value / double($dbu)}]
 }
 
-# Flow settings
+# Flow settings, from config.mk and the files that it includes from its own folder
 set settings {}
-set config [open $config_file]
-foreach line [split [read $config] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+set setting_files [list $config_file]
+while {[llength $setting_files]} {
+    set setting_files [lassign $setting_files file]
+    set config [open $file]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        } elseif {[regexp {^\s*include\s+\$\(BAND_FLOW_DIR\)/(\S+)\s*$} $line -> included]} {
+            lappend setting_files [file join [file dirname $config_file] $included]
+        }
     }
+    close $config
 }
-close $config
 foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M6} {
     set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
     result [expr {$value eq $expected}] "setting $name" "$value, expected $expected"

@@ -40,36 +40,8 @@ export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 930
 
-# Floorplan
-# The core is sized for 58% utilization at the end of the flow. Synthesis
-# at 930 ps with NTAPS = 7 gives 5,247 um2 in 40,958 cells, 4,581 of them
-# flops and 4,042 ABC buffers. The scan swap adds 0.073 um2 a flop, and on
-# the 11-tap netlist the placed area with taps came out at 0.98 of the
-# swapped one, which puts this netlist near 5,420 um2 placed. Clock tree,
-# hold buffers on the 4,581 scan paths and timing repair are expected to
-# add about 8%, which gives 5,850 um2 and a core of 10,090 um2 at 58%. At
-# the plan's aspect of about 0.6 wide to tall the core is 78.3 x 129.6 um
-# (1,450 sites, 480 rows, 10,148 um2, 57.7% expected at the end), inside a
-# 1.08 um ring for the pins. The height is 24 strap pitches of 5.4 um, and
-# the width leaves every strap pair whole inside the core.
-export DIE_AREA           = 0 0 80.46 131.76
-export CORE_AREA          = 1.08 1.08 79.38 130.68
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M6
-export IO_PLACER_H        = M4
-export IO_PLACER_V        = M5
-export PDN_TCL            = $(BAND_FLOW_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(BAND_FLOW_DIR)/floorplan.tcl
-
-# Placement
-export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(BAND_FLOW_DIR)/place.tcl
-export POST_DETAIL_PLACE_TCL = $(BAND_FLOW_DIR)/report.tcl
-
-# Timing repair at the floorplan, and every later repair
-export SETUP_SLACK_MARGIN = 0
-
-# Clock tree, routing and finishing
-# These settings sit in their own file so that a change to them does not
-# rebuild synthesis, floorplan and placement.
+# Floorplan, placement, clock tree, routing and finishing
+# Each group sits in a file of its own, which only the stages from its own
+# on hash, so that a change there does not rebuild the stages before it.
+include $(BAND_FLOW_DIR)/layout.mk
 include $(BAND_FLOW_DIR)/backend.mk

@@ -100,8 +100,9 @@ if {[llength $unplaced]} {
 source $::env(BAND_SCRIPT_DIR)/scan_swap.tcl
 
 # Expected final utilization
-# Repair first removes most of the ABC buffers counted here, then the tree,
-# hold buffers and timing repair add about 8%.
+# Repair at placement removes most of the ABC buffers counted here, and the
+# taps, the tree and its hold buffers bring the area back to about 1% above
+# this figure (5,581 um2 here, 5,646 um2 at global routing, NTAPS = 7).
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -109,4 +110,4 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 puts [format "floorplan: cell area %.0f um2 with scan, core %.0f um2, %.1f%% now, %.1f%% expected at the end" \
-    $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] [expr {108.0 * $cell_area / $core_area}]]
+    $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] [expr {101.2 * $cell_area / $core_area}]]

@@ -26,17 +26,19 @@ BAND_OPENROAD = openroad -no_init -no_splash -threads $(BAND_THREADS) -exit
 BAND_RTL = $(addprefix $(BAND_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BAND_DESIGN) 2>/dev/null))
 # Settings
 # The ORFS command line is part of every stamp, so level.mk itself is not an
-# input. Settings from the clock tree on live in backend.mk, which only the
-# later stages hash.
+# input. config.mk holds the sources and synthesis, layout.mk the floorplan
+# and placement, and backend.mk the rest, and each stage hashes only the
+# files up to its own.
 BAND_SETTINGS = $(BAND_ROOT)/flow/duc_band/config.mk
-BAND_BACKEND = $(BAND_SETTINGS) $(BAND_ROOT)/flow/duc_band/backend.mk
+BAND_LAYOUT = $(BAND_SETTINGS) $(BAND_ROOT)/flow/duc_band/layout.mk
+BAND_BACKEND = $(BAND_LAYOUT) $(BAND_ROOT)/flow/duc_band/backend.mk
 
 # Stage inputs
 BAND_SYNTH_IN = $(BAND_DESIGN) $(BAND_RTL) $(BAND_ROOT)/constraints/duc_band.sdc $(BAND_SETTINGS)
-BAND_FLOORPLAN_IN = $(BAND_RESULTS)/1_synth.odb $(BAND_RESULTS)/1_synth.sdc $(BAND_SETTINGS) \
+BAND_FLOORPLAN_IN = $(BAND_RESULTS)/1_synth.odb $(BAND_RESULTS)/1_synth.sdc $(BAND_LAYOUT) \
 	$(BAND_ROOT)/flow/duc_band/floorplan.tcl $(BAND_ROOT)/flow/duc_band/pdn.tcl \
 	$(BAND_ROOT)/flow/scripts/scan_swap.tcl
-BAND_PLACE_IN = $(BAND_RESULTS)/2_floorplan.odb $(BAND_RESULTS)/2_floorplan.sdc $(BAND_SETTINGS) \
+BAND_PLACE_IN = $(BAND_RESULTS)/2_floorplan.odb $(BAND_RESULTS)/2_floorplan.sdc $(BAND_LAYOUT) \
 	$(BAND_ROOT)/flow/duc_band/place.tcl $(BAND_ROOT)/flow/scripts/scan_stitch.tcl \
 	$(BAND_ROOT)/flow/duc_band/report.tcl
 BAND_CTS_IN = $(BAND_RESULTS)/3_place.odb $(BAND_RESULTS)/3_place.sdc $(BAND_BACKEND) \

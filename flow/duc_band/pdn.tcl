@@ -17,8 +17,8 @@ add_pdn_stripe -grid band -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid band -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps
-# A VDD/VSS pair every 5.4 um (20 rows) on each layer. The core is 24 pitches
-# tall, and its width of 14.5 pitches still holds the last M5 pair whole.
+# A VDD/VSS pair every 5.4 um (20 rows) on each layer. The core is 14 pitches
+# wide and 24 tall, so every pair lies whole inside it.
 add_pdn_stripe -grid band -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid band -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 
