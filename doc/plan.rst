@@ -38,8 +38,8 @@ Band input and delay line
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each stream has a four-entry FIFO on its valid/ready link. A stream starts at
-the first slot boundary at which its FIFO holds at least two samples, and from
-then on pops one sample per slot. The sample queued ahead of need absorbs
+the first pop cycle (slot phase 1) in which its FIFO holds at least two
+samples, and from then on pops one sample per slot, starting with that pop. The sample queued ahead of need absorbs
 arrival jitter of up to one slot on the link. When a started stream finds its
 FIFO empty, it writes a zero sample, counts an underflow and records that it
 owes one sample. At each later pop that finds at least two samples while a

@@ -80,6 +80,7 @@ partition bench, 11 runs                 pass (NTAPS 7)
 partition coverage                       lines 100%, branches 98.3% (NTAPS 7)
 partition mutants                        30 of 30 and 20 of 20 caught (NTAPS 11)
 top bench, 11 runs                       pass, ``bench_lane_samples_per_cycle`` = 2.0
+top coverage                             lines 100%, branches 98.6%
 top mutants                              29 of 30 and 20 of 20 caught; the survivor
                                          moves a partition counter's saturation value
                                          (``rtl/duc_band_regs.sv``), which the top bench
@@ -92,7 +93,12 @@ four-state run (``scripts/xcheck.sh``)   pass: every output known in 2,000 cycle
 These figures come from ``signoff run ... --only lock,design,bench,coverage,mutants``
 on the committed RTL of this session, and CI repeats them on every landing.
 
-Not run yet: gate-level simulation of the netlists, coverage of the top bench,
-the scan shift simulation, and every layout check. The top bench checks frames
+Not run yet: gate-level simulation of the netlists, the scan shift simulation,
+and every layout check. A ring write landing in the very cycle of a
+staging-to-active copy cannot be provoked from the top's pins (external frames
+are at least 86 cycles apart), so only the partition bench exercises it. The
+top bench's west-bridge and apply delays (``WEST_RING_EDGES``,
+``WEST_CORE_CYCLES``, ``APPLY_DELAY``) were measured on the RTL, because the
+interface page does not fix them. The top bench checks frames
 that are in flight at a reset against the set of allowed outcomes (executed,
 passed through, or lost inside the core), not against one exact outcome.

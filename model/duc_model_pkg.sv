@@ -553,7 +553,7 @@ package duc_model_pkg;
       entries.push_back(value);
     endfunction
 
-    // Checked at a slot boundary before that slot's pop
+    // Checked in the pop cycle, before that pop
     function void start_check();
       if (!started && entries.size() >= 2) started = 1'b1;
     endfunction

@@ -306,7 +306,7 @@ module loquat_duc_tb;
         duc_delay_line line;
         fifo = model.column[s / 2].fifo[s % 2];
         line = model.column[s / 2].line[s % 2];
-        if (phase == 0) fifo.start_check();
+        if (phase == POP_PHASE) fifo.start_check();
         if (phase == (VALID_PHASE + 1) % SLOT_CYCLES && c > first_boundary) begin
           slot_pairs_t pairs;
           model.band[s].slot(read_value[s], pairs);

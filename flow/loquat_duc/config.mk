@@ -35,8 +35,11 @@ export ADDITIONAL_LEFS = $(SRAM_LEF) $(DUC_BAND_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(DUC_BAND_SLOW_LIB)
 export SYNTH_HIERARCHICAL = 0
 # The reset and apply trees keep one flop per column only if their branches
-# stay modules of their own through synthesis.
-export SYNTH_KEEP_MODULES = duc_reset_branch duc_apply_branch
+# stay modules of their own through synthesis. slang names every instance's
+# module after its path, so each of the eight branches is listed by that name.
+export SYNTH_KEEP_MODULES = $(foreach column,0 1 2 3, \
+    duc_reset_branch$$loquat_duc.u_core_reset.g_column[$(column)].u_branch \
+    duc_apply_branch$$loquat_duc.u_ctrl.g_column[$(column)].u_branch)
 # The kit's full-adder map builds the merge's 17-bit sums as ripple chains of
 # FAx1 cells, about 830 ps from the partition pin at SS. Without it ABC maps
 # the adds for the clock. The period is given here because ORFS does not read
