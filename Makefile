@@ -61,5 +61,5 @@ ci-top-function:
 # Partition through global placement, its floor plan check and its early sign-off
 ci-band-place:
 	$(MAKE) -j 1 duc_band-place BAND_THREADS=6 > $(CI_OUT)/duc_band_place.log 2>&1 || { tail -40 $(CI_OUT)/duc_band_place.log; exit 1; }
-	$(MAKE) -j 1 duc_band-check-floorplan BAND_THREADS=2
+	$(MAKE) -j 1 duc_band-check-floorplan BAND_THREADS=6
 	$(SIGNOFF) run signoff/duc_band.toml --early build/duc_band/results/asap7/duc_band/base/3_place.odb --out $(CI_OUT)/duc_band_early
