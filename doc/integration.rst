@@ -9,7 +9,7 @@ is in :doc:`interface`.
 Placement
 ---------
 
-The block is a strip of about 5:1 (about 925 x 191 um with the 7-tap
+The block is a strip of about 5:1 (903.15 x 190.62 um with the 7-tap
 partition). It sits between the predistortion block on its north long edge
 and the DAC cores on its south edge. The band inputs enter on the north edge
 above their streams' SRAMs, each lane's 65 pins sit on the south edge centred

@@ -305,17 +305,19 @@ clock-to-output (240 ps with its derate) goes into a register about 20 um
 away.
 
 **Partition.** Synthesis at 930 ps with NTAPS = 7 gives 5,247 um2 in 40,958
-cells. The scan swap, clock tree, hold buffers and repair are expected to
-bring it to about 5,850 um2, which at 58% needs a core of 10,090 um2. At an
-aspect of about 0.6 the core is 78.3 x 129.6 um (10,148 um2, 57.7% expected
-at the end), and the partition with its pin ring is 80.46 x 131.76 um.
+cells, and the scan swap brings it to 5,581 um2. A first run on a
+78.3 x 129.6 um core placed 5,454 um2 with taps, and the clock tree, its hold
+repair and repair at global routing took that to 5,646 um2. At 58% that needs
+9,740 um2, which at an aspect of about 0.6 is a core of 75.6 x 129.6 um
+(9,798 um2, 57.6% expected at the end), and the partition with its 1.08 um pin
+ring is 77.76 x 131.76 um.
 
 **Outline.** A column is 2 x 20.33 (SRAMs) + 2 x 8 (stream channels)
-+ 2 x 80.46 (partitions) + 11.9 (centre channel) = 229.5 um, and four columns
-with 3.4 um at each end give a width of about 925 um. The height is the 16 um
-south strip, the 131.76 um partition and the 40 um north region, plus the
-rows' margins, about 191 um. The die is therefore about 925 x 191 um
-(0.177 mm2, 4.8:1). It is taller than one SRAM (166.6 um), because the
++ 2 x 77.76 (partitions) + 11.9 (centre channel) = 224.1 um, and four columns
+with 3.4 um at each end give a width of 903.15 um on the site grid. The height
+is the 16 um south strip, the 131.76 um partition and the 40 um north region,
+plus the rows' margins, 190.62 um. The die is therefore 903.15 x 190.62 um
+(0.172 mm2, 4.7:1). It is taller than one SRAM (166.6 um), because the
 partition needs more area than planned, and it keeps the plan's aspect of
 about 5:1 by staying one partition tall.
 

@@ -3,8 +3,11 @@ Runs
 
 Each row is one flow run that decided something. Slack is at SS with 5% OCV
 and 30 ps setup uncertainty, from the flow's own timer unless the row says
-sign-off. Area is standard-cell area with taps. A dash means the stage did
-not produce the figure.
+sign-off. Area is standard-cell area with taps (for the top, its own cells
+without taps). A dash means the stage did not produce the figure. Top WNS at
+placement includes the lane ports, which are judged against forwarded clocks
+that do not exist before the clock tree; the records give the figure without
+them.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -17,8 +20,12 @@ band-5 (NTAPS 7, 78 um)    placement    +37.1     0.0       -         -         
 top-1 (stand-in view)      placement    -98.7     -         -         -         -     -           `top_placement`_
 top-3 (views3)             placement    -370.1    -         -         -         -     -           `top_placement`_
 top-4 (views3)             placement    -99.9     -25,800   -15.7 FF  -         -     3,470       `top_placement`_
+top-5 (views4, 80.46 um)   placement    -100.5    -24,774   -17.0 FF  -         -     3,493       `top_placement`_
+top-6 (views5, 77.76 um)   placement    -99.9     -24,800   -17.0 FF  -         -     3,495       `top_placement`_
+top-7 (views5)             clock tree   -47.8     -194      -17.7     -         -     -           `top_clock_tree`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
 .. _band_placement: band_placement.rst
 .. _top_placement: top_placement.rst
+.. _top_clock_tree: top_clock_tree.rst

@@ -24,12 +24,34 @@ tree the forwarded clock's edge sits at 0 ps while the data takes 110 ps
 (flop 60, inverter 11, port buffer 39), so these figures say nothing about the
 lane window until the lane nets are built.
 
-The worst path without the lanes started at ``u_core_reset.column_rst_n[0]``.
+The worst path of top-4 without the lanes started at ``u_core_reset.column_rst_n[0]``.
 Synthesis had merged the four equal branch registers of the reset tree into
 one flop, which reached all four columns through seven buffers (about 830 ps).
 The fix keeps each column's branch in a module of its own that ORFS does not
-flatten (``SYNTH_KEEP_MODULES``), and does the same for the apply tree. It has
-not been placed yet.
+flatten (``SYNTH_KEEP_MODULES``), and does the same for the apply tree. Since
+slang names each instance's module after its path, the setting lists the
+eight renamed modules. The netlist of top-5 has four branch flops per tree.
+
+Runs top-5 and top-6 placed the fixed RTL on views of the 7-tap partition,
+first from its 80.46 um placed database and then from its 77.76 um database
+after its clock tree (still temporary views, so still estimates):
+
+=============================== ==================== ====================
+figure                          top-5 (80.46 um)     top-6 (77.76 um)
+=============================== ==================== ====================
+die (um)                        924.75 x 190.62      903.15 x 190.62
+SS WNS / TNS (ps)               -100.5 / -24,774     -99.9 / -24,800
+SS WNS without lane ports (ps)  +5.1                 +35.6
+FF setup / SS hold / FF hold    -45.7 / +21.1 / -17.0 -45.5 / +20.6 / -17.0
+own cells                       24,270               24,297
+=============================== ==================== ====================
+
+Without the lanes no path fails at placement. The worst of top-6 is
+``u_dline1.read_data[30]`` to ``u_band1/s_data[6]`` (+35.6 ps), through the
+SEC-DED decoder. The floor plan check passed 98 of 98 on both, and
+``signoff run --early`` on both placed databases ended at SIGNOFF PARTIAL.
+Channel widths in top-6 are 11.88 to 11.93 um (centre) and 7.96 to 8.05 um
+(stream), with 21 to 26% use of the centre channels.
 
 Channel use at top-4 was 9 to 13% in the stream channels, 19 to 23% in the
 centre channels, 4% in the south strip and up to 2% in the north region. The

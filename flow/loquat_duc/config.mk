@@ -69,6 +69,15 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
+# Clock tree
+# Our own trunk goes in ahead of the stock builder, which then builds only
+# below the four column taps. Timing is repaired after the SDC has been read
+# again against the built tree, so the stock repair in the stage is skipped.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LOQUAT_SDC = $(SDC_FILE)
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

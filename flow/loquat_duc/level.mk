@@ -40,7 +40,9 @@ TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_S
 	$(TOP_ROOT)/flow/loquat_duc/pdn.tcl
 TOP_PLACE_IN = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES) \
 	$(TOP_ROOT)/flow/loquat_duc/geometry.tcl $(TOP_ROOT)/flow/loquat_duc/report.tcl
-TOP_CTS_IN = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES)
+TOP_CTS_IN = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES) \
+	$(TOP_ROOT)/constraints/loquat_duc.sdc $(TOP_ROOT)/flow/loquat_duc/geometry.tcl \
+	$(TOP_ROOT)/flow/loquat_duc/clock_tree.tcl $(TOP_ROOT)/flow/loquat_duc/cts_post.tcl
 TOP_ROUTE_IN = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES)
 TOP_FINAL_IN = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SETTINGS) $(TOP_BAND_VIEW_FILES)
 

@@ -1,0 +1,213 @@
+# Clock trunk of the top, built before the stock tree builder runs below the taps
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set band_master [[ord::get_db] findMaster duc_band]
+set sram_master [[ord::get_db] findMaster fakeram7_2048x39]
+set geometry [::loquat_geometry::compute \
+    [ord::dbu_to_microns [$band_master getWidth]] [ord::dbu_to_microns [$band_master getHeight]] \
+    [ord::dbu_to_microns [$sram_master getWidth]] [ord::dbu_to_microns [$sram_master getHeight]]]
+
+proc ::loquat_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc ::loquat_clock_buffer {name master x y input output} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# Root
+# core_clk reaches the registers through the test clock mux alone, whose
+# output is the root of the whole core_clk tree.
+set port_net [[$block findBTerm core_clk] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] != 1} {
+    utl::error FLW 920 "core_clk should feed only the test clock mux, it feeds [llength $port_loads] pins"
+}
+set mux [[lindex $port_loads 0] getInst]
+set root_net ""
+foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set root_net [$iterm getNet]
+    }
+}
+utl::info FLW 921 "clock root [$root_net getName] behind [$mux getName] ([[$mux getMaster] getName])"
+
+# The mux is moved under its pin, next to the root buffer.
+set core [$block getCoreArea]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set middle [expr {0.5 * [dict get $geometry die_width]}]
+$mux setLocation [ord::microns_to_dbu $middle] [ord::microns_to_dbu [expr {$core_top - 2.0}]]
+
+# Trunk places
+# The trunk runs above the SRAMs in the north region. Every tap is three
+# segments of about half a column from the root, and every segment starts at
+# a buffer, so the four taps see equal wire and equal stages.
+set north_y [dict get $geometry north_y]
+set trunk_y [expr {0.5 * ([dict get $geometry sram_height] + [ord::dbu_to_microns [$core yMin]] + $core_top)}]
+set tap_y [expr {$north_y + 2.0}]
+set lane_y [expr {[dict get $geometry band_y] - 8.0}]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+
+set trunk [::loquat_clock_net clk_trunk]
+set root_buffer [::loquat_clock_buffer clk_root_buf $trunk_buffer $middle $trunk_y $root_net $trunk]
+
+set tap_nets {}
+set band_nets {}
+set lane_nets {}
+foreach side {west east} columns {{0 1} {2 3}} near {1 2} {
+    # The repeater stands above the column nearer the middle, the branch
+    # point halfway between the two columns of this side.
+    set near_x [dict get $geometry centre_x $near]
+    set branch_x [expr {0.5 * ([dict get $geometry centre_x [lindex $columns 0]] + [dict get $geometry centre_x [lindex $columns 1]])}]
+    set repeated [::loquat_clock_net clk_trunk_$side]
+    ::loquat_clock_buffer clk_trunk_buf_$side $trunk_buffer $near_x $trunk_y $trunk $repeated
+    set branch [::loquat_clock_net clk_branch_$side]
+    ::loquat_clock_buffer clk_branch_buf_$side $trunk_buffer $branch_x $trunk_y $repeated $branch
+    foreach column $columns {
+        # Each leg from the branch point to a column has its own buffer, so
+        # the four legs are alike and the builder's wire repair buffers them
+        # alike. On one shared branch net it buffered one tap and not the
+        # other, 62 ps apart.
+        set centre_x [dict get $geometry centre_x $column]
+        set leg [::loquat_clock_net clk_leg$column]
+        ::loquat_clock_buffer clk_leg_buf$column $trunk_buffer $branch_x $trunk_y $branch $leg
+        set tap [::loquat_clock_net clk_tap$column]
+        ::loquat_clock_buffer clk_tap_buf$column $trunk_buffer $centre_x $tap_y $leg $tap
+        dict set tap_nets $column $tap
+
+        # Partition net
+        # A partition's own tree adds about 200 ps behind its pin, so both
+        # partitions of a column take the clock beside the tap, ahead of the
+        # levels that the builder adds for the top's registers.
+        set band [::loquat_clock_net clk_band$column]
+        ::loquat_clock_buffer clk_band_buf$column $trunk_buffer $centre_x [expr {$north_y - 4.0}] $leg $band
+        dict set band_nets $column $band
+
+        # Lane net: the 64 lane flops and the forwarded-clock driver
+        set lane [::loquat_clock_net clk_lane$column]
+        ::loquat_clock_buffer clk_lane_buf$column BUFx12f_ASAP7_75t_L $centre_x $lane_y $tap $lane
+        dict set lane_nets $column $lane
+    }
+}
+
+# Sinks
+# Every load of the root moves to the tap of its column, and the partitions
+# to the partition net of their column. The lane flops and the
+# forwarded-clock inverter go on their lane net. The SRAMs' clock pins are
+# taken off for now, because the tree builder would put them on a macro tree
+# of their own, clocked well ahead of the registers that talk to them.
+set lane_counts {0 0 1 0 2 0 3 0}
+set sram_clocks 0
+set band_clocks 0
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $root_buffer} {
+        continue
+    }
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set column 3
+    foreach candidate {2 1 0} {
+        if {$x < [lindex [dict get $geometry column_x $candidate] 1]} {
+            set column $candidate
+        }
+    }
+    $iterm disconnect
+    if {$master eq "fakeram7_2048x39"} {
+        incr sram_clocks
+    } elseif {[regexp {^u_lane([0-3])\.(lane_data\\?\[|u_fclk\.u_invert$)} $name -> lane]} {
+        $iterm connect [dict get $lane_nets $lane]
+        dict incr lane_counts $lane
+    } elseif {$master eq "duc_band"} {
+        $iterm connect [dict get $band_nets $column]
+        incr band_clocks
+    } else {
+        $iterm connect [dict get $tap_nets $column]
+    }
+}
+dict for {lane count} $lane_counts {
+    if {$count != 65} {
+        utl::error FLW 922 "lane net $lane has $count sinks, expected 64 flops and the forwarded-clock inverter"
+    }
+}
+if {$sram_clocks != 8} {
+    utl::error FLW 923 "took $sram_clocks SRAM clock pins off the tree, expected 8"
+}
+if {$band_clocks != 8} {
+    utl::error FLW 925 "put $band_clocks partition clock pins on the partition nets, expected 8"
+}
+
+# Forwarded-clock delay
+# The lane data leave a flop and an inverter, the forwarded clock only an
+# inverter, so four small buffers ahead of its inverter stand in for the
+# flop's clock-to-output. The count comes from the setup and hold slack at
+# the lane pins on the first trees, read one corner at a time.
+foreach lane {0 1 2 3} {
+    set invert [$block findInst u_lane$lane.u_fclk.u_invert]
+    set input [$invert findITerm A]
+    set net [$input getNet]
+    set box [$invert getBBox]
+    set x [ord::dbu_to_microns [$box xMin]]
+    set y [ord::dbu_to_microns [$box yMin]]
+    foreach stage {0 1 2 3} {
+        set delayed [::loquat_clock_net clk_fclk_delay${lane}_$stage]
+        $input disconnect
+        ::loquat_clock_buffer clk_fclk_delay_buf${lane}_$stage BUFx2_ASAP7_75t_L $x $y $net $delayed
+        $input connect $delayed
+        set net $delayed
+    }
+}
+
+# Nets for the tree builder
+# Given a list of nets, the builder builds trees only below them. Nets behind a
+# clock gate get a tree only if they are listed, so every gated net below a
+# tap and below the ring clock root is listed too.
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_mux [[lindex [$ring_port_net getITerms] 0] getInst]
+set ring_root ""
+foreach iterm [$ring_mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set ring_root [$iterm getNet]
+    }
+}
+set tree_nets [concat [dict values $tap_nets] [list $ring_root]]
+set pending $tree_nets
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match "ICG*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL" && [lsearch -exact $tree_nets $gated] < 0} {
+                lappend tree_nets $gated
+                lappend pending $gated
+            }
+        }
+    }
+}
+set tree_names {}
+foreach net $tree_nets {
+    lappend tree_names [$net getName]
+}
+utl::info FLW 924 "tree builder gets [llength $tree_names] nets: four taps, the ring root and their gated nets"
+
+global_connect
+
+# The stock stage takes its arguments from CTS_ARGS when that is set, so
+# the net list made here reaches it that way.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_names " "]]

@@ -10,33 +10,38 @@ as a top `loquat_duc` with eight copies of one hardened partition `duc_band`.
 
 ![placed top](runs/top_place.png)
 
-The picture is the placed top (run top-4) on a temporary partition view.
+The picture is the placed top (run top-4) on a temporary partition view of the
+11-tap partition.
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the reference model
 and both testbenches are complete and pass under the sign-off command's
-function checks. The partition is placed and is being taken through clock
-tree and routing. The top is placed on a temporary partition view. Clock
-trees, routing, GDS and the full sign-off runs are still to come. The RTL is
-not frozen.
+function checks. The partition is placed, clock-tree built and being
+routed. The top is placed on a temporary partition view and has a first clock
+tree that misses its insertion, skew and lane-window targets. Routing of the
+top, GDS and the full sign-off runs are still to come. The RTL is not frozen.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition placed, worst slack +37.1 ps (flow timer) | band-5 |
-| | | top placed, worst slack -28.0 ps without the lane ports (estimate on a temporary partition view) | top-4 |
+| | | top placed, worst slack +35.6 ps without the lane ports, -99.9 ps on the lane ports before their forwarded clocks exist (estimate on a temporary partition view) | top-6 |
+| | | first top clock tree: -47.8 ps setup at SS, insertion and skew missed | top-7 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition cells | planned 27,000, limit 54,000 | 40,958 after synthesis (NTAPS 7) | band-4 |
-| top's own cells | planned 15,000, limit 30,000 | 23,708 placed, taps excluded | top-4 |
+| top's own cells | planned 15,000, limit 30,000 | 24,297 placed, taps excluded | top-6 |
 | partition utilization | 58% | 53.7% at placement, 57.7% expected at the end | band-5 |
-| channel between partitions | at most 12 um | 11.88 to 11.93 um | top-4 |
-| outline | strip of about 5:1 | 946 x 196 um (4.8:1) on the 11-tap view; about 925 x 191 um with the 7-tap partition | top-4 |
+| channel between partitions | at most 12 um | 11.88 to 11.93 um | top-6 |
+| outline | strip of about 5:1 | 903.15 x 190.62 um (4.7:1) | top-6 |
 | SLVT share | at most 32% | 6.9% in the partition | band-5 |
 | FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
 | NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
-| lane window, lane clock spread, skew, insertion, static IR drop, DRC, LVS | see doc/plan.rst | not measured yet | |
+| lane clock spread | within 250 ps | 32 ps at SS (estimate) | top-7 |
+| insertion, skew | 600 ps, 100 ps | 640 ps, 144 ps at SS (estimate, missed) | top-7 |
+| lane window | within 40 ps of the forwarded clock | not met at SS on the first tree (hold -16.3 ps); the per-bit report is not written yet | top-7 |
+| static IR drop, DRC, LVS, full sign-off | see doc/plan.rst | not measured yet | |
 
 Run records are in [runs/](runs/README.rst), and the verification status in
 [doc/verification.rst](doc/verification.rst).
