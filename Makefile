@@ -42,7 +42,7 @@ signoff: duc_band-abstract loquat_duc-final
 # ORFS stages of one level must not start side by side.
 ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) -j 4 --output-sync=target ci-filters ci-xcheck ci-band-function ci-top-function ci-band-place
+	$(MAKE) -j 4 --output-sync=target ci-filters ci-xcheck ci-band-function ci-top-function ci-top-early
 
 ci-filters:
 	$(PYTHON) model/duc_filters.py --check > $(CI_OUT)/filters.log 2>&1 || { tail -40 $(CI_OUT)/filters.log; exit 1; }
@@ -64,17 +64,18 @@ ci-band-place:
 	$(MAKE) -j 1 duc_band-check-floorplan BAND_THREADS=6
 	$(SIGNOFF) run signoff/duc_band.toml --early build/duc_band/results/asap7/duc_band/base/3_place.odb --out $(CI_OUT)/duc_band_early
 
-# Placed views of the partition and the top's synthesis and early sign-off on
-# them. The slow view also stands in for the fast one, which only the top's
-# synthesis reads here.
+# Placed views of the partition, one session a corner, and the top's
+# synthesis and early sign-off on them
 BAND_PLACED_VIEWS := $(CURDIR)/build/duc_band/placed_views
+BAND_PLACED_VIEW = $(BAND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/duc_band/placed_view.tcl CORNERS= \
+	BAND_TIMING_VIEW=1 BAND_PLACED_VIEWS=$(BAND_PLACED_VIEWS)
 
 duc_band-placed-views: duc_band-place
-	$(BAND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/duc_band/placed_view.tcl CORNERS= CORNER=WC \
-		BAND_TIMING_VIEW=1 BAND_PLACED_VIEWS=$(BAND_PLACED_VIEWS) RUN_LOG_NAME_STEM=3_placed_view
-	cp $(BAND_PLACED_VIEWS)/duc_band_slow.lib $(BAND_PLACED_VIEWS)/duc_band_fast.lib
+	$(BAND_PLACED_VIEW) CORNER=WC BAND_VIEW=slow RUN_LOG_NAME_STEM=3_placed_view_slow
+	$(BAND_PLACED_VIEW) CORNER=TC BAND_VIEW=typ RUN_LOG_NAME_STEM=3_placed_view_typ
+	$(BAND_PLACED_VIEW) CORNER=BC BAND_VIEW=fast RUN_LOG_NAME_STEM=3_placed_view_fast
 
-ci-top-early: 
+ci-top-early: ci-band-place
 	$(MAKE) -j 1 duc_band-placed-views BAND_THREADS=6 > $(CI_OUT)/duc_band_placed_views.log 2>&1 || { tail -40 $(CI_OUT)/duc_band_placed_views.log; exit 1; }
 	$(MAKE) -j 1 loquat_duc-synth TOP_BAND_VIEWS=$(BAND_PLACED_VIEWS) TOP_BAND_TARGET= > $(CI_OUT)/loquat_duc_synth.log 2>&1 || { tail -40 $(CI_OUT)/loquat_duc_synth.log; exit 1; }
 	$(SIGNOFF) run signoff/loquat_duc.toml --early build/loquat_duc/results/asap7/loquat_duc/base/1_2_yosys.v \

@@ -1,10 +1,12 @@
-# duc_band slow timing view and abstract from the placed database
+# duc_band timing view of one corner and the abstract, from the placed database
 #
 # The top's early stages and CI place the top on these, before the partition
 # is routed. The clock is still ideal, so the arcs carry no tree latency, and
-# wires are estimated from placement.
+# wires are estimated from placement. Each corner runs in a session of its
+# own, with only its own Liberty loaded.
 
 set view_dir $::env(BAND_PLACED_VIEWS)
+set corner $::env(BAND_VIEW)
 file mkdir $view_dir
 
 # Design
@@ -16,6 +18,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Views
-write_timing_model -library_name $::env(DESIGN_NAME)_slow $view_dir/$::env(DESIGN_NAME)_slow.lib
-write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
-puts "placed view: wrote $view_dir"
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view_dir/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+}
+puts "placed view: wrote $corner into $view_dir"

@@ -58,10 +58,12 @@ module, and Python 3 with numpy.
     bash .ci/run
 
 It checks the filter design, runs the four-state check, runs both testbenches
-with coverage and mutants through `signoff run --only`, and takes the partition
-through global placement with its floor plan check and `signoff run --early`.
-The top's floor plan check and early sign-off need the partition's routed
-views, so they run in `make signoff`, not in CI.
+with coverage (partition) and mutants (both levels) through
+`signoff run --only`, takes the partition through global placement with its
+floor plan check and `signoff run --early`, and synthesizes the top on views of
+the placed partition for the top's `signoff run --early`. It takes about 35
+minutes on 15 cores. The top's floor plan check needs the top placed, so it
+runs in `make signoff`, not in CI.
 
 ## Building
 
