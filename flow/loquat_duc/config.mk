@@ -23,7 +23,7 @@ SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
 # place of the partition's own module, which would bring its parameters onto
 # a Liberty cell that has none, slang reads a port-only stub written from
 # that Liberty view (make target loquat_duc-band-stub).
-TOP_RTL_FILES := $(shell $(PYTHON_EXE) -c \
+TOP_RTL_FILES := $(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json)
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/duc_band.sv,$(TOP_RTL_FILES))) \
     $(WORK_HOME)/duc_band_stub.v
