@@ -38,3 +38,10 @@ Clock tree, routing and the sign-off timer have not been run on band-5 yet.
 
 The picture is run band-5, drawn by ``scripts/layout_png.py`` from the placed
 database's DEF.
+
+Run band-6 re-sized the core to 75.6 x 129.6 um (die 77.76 x 131.76 um) from
+the area that a first clock tree and global route had reached, and took the
+partition through clock tree, routing and finishing. The flow's final report
+gives a worst setup slack of +13.1 ps at SS, no hold violation, no antenna
+violation, and 5,702 um2 of cells, 58.2% of the core. Sign-off has not judged
+this database yet; its full run was still going when these figures were taken.

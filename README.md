@@ -17,8 +17,8 @@ The picture is the placed top (run top-4) on a temporary partition view of the
 
 The design is **not signed off**. The RTL of both levels, the reference model
 and both testbenches are complete and pass under the sign-off command's
-function checks. The partition is placed, clock-tree built and being
-routed. The top is placed on a temporary partition view and has a first clock
+function checks. The partition is routed (flow timer +13.1 ps at SS), and its
+full sign-off run has not finished. The top is placed on a temporary partition view and has a first clock
 tree that misses its insertion, skew and lane-window targets. Routing of the
 top, GDS and the full sign-off runs are still to come. The RTL is not frozen.
 
@@ -27,12 +27,13 @@ top, GDS and the full sign-off runs are still to come. The RTL is not frozen.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition placed, worst slack +37.1 ps (flow timer) | band-5 |
+| | | partition routed, worst slack +13.1 ps, no hold violation (flow timer, not yet judged by sign-off) | band-6 |
 | | | top placed, worst slack +35.6 ps without the lane ports, -99.9 ps on the lane ports before their forwarded clocks exist (estimate on a temporary partition view) | top-6 |
 | | | first top clock tree: -47.8 ps setup at SS, insertion and skew missed | top-7 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition cells | planned 27,000, limit 54,000 | 40,958 after synthesis (NTAPS 7) | band-4 |
 | top's own cells | planned 15,000, limit 30,000 | 24,297 placed, taps excluded | top-6 |
-| partition utilization | 58% | 53.7% at placement, 57.7% expected at the end | band-5 |
+| partition utilization | 58% | 58.2% routed | band-6 |
 | channel between partitions | at most 12 um | 11.88 to 11.93 um | top-6 |
 | outline | strip of about 5:1 | 903.15 x 190.62 um (4.7:1) | top-6 |
 | SLVT share | at most 32% | 6.9% in the partition | band-5 |
