@@ -17,7 +17,7 @@ band-2 (NTAPS 11, 86 um)   placement    +12.8     0.0       -         -         
 band-3 (NTAPS 11, 81 um)   placement    -9.1      -76.9     -         -         -     5,802       `band_placement`_
 band-4 (NTAPS 7)           synthesis    -         -         -         -         -     5,247       `band_synthesis`_
 band-5 (NTAPS 7, 78 um)    placement    +37.1     0.0       -         -         -     5,454       `band_placement`_
-band-6 (NTAPS 7, 75.6 um)  final        +13.1     0.0       0 viol.   -         -     5,702       `band_placement`_
+band-6 (NTAPS 7, 75.6 um)  sign-off     +78.0     0.0       +5.75 FF  0         0     5,702       `band_placement`_
 top-1 (stand-in view)      placement    -98.7     -         -         -         -     -           `top_placement`_
 top-3 (views3)             placement    -370.1    -         -         -         -     -           `top_placement`_
 top-4 (views3)             placement    -99.9     -25,800   -15.7 FF  -         -     3,470       `top_placement`_

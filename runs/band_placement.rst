@@ -43,5 +43,29 @@ Run band-6 re-sized the core to 75.6 x 129.6 um (die 77.76 x 131.76 um) from
 the area that a first clock tree and global route had reached, and took the
 partition through clock tree, routing and finishing. The flow's final report
 gives a worst setup slack of +13.1 ps at SS, no hold violation, no antenna
-violation, and 5,702 um2 of cells, 58.2% of the core. Sign-off has not judged
-this database yet; its full run was still going when these figures were taken.
+violation, and 5,702 um2 of cells, 58.2% of the core.
+
+The full ``signoff run signoff/duc_band.toml`` on this database passed 26
+checks (bench, coverage, mutants, gate simulation, equivalence, crossings,
+placement, grid, routing, power, IR drop, DRC, LVS, slack, clocks, electrical,
+constraints among them) and failed only ``record``, because
+``runs/signoff.csv`` has no row yet; a ``--record`` run has not been made, so
+the verdict is SIGNOFF FAIL.
+
+================================ ==========================
+sign-off figure                  value
+================================ ==========================
+setup slack SS / TT / FF (ps)    +78.0 / +254.7 / +300.6
+hold slack SS / TT / FF (ps)     +31.9 / +18.7 / +5.75
+clock latency, skew (ps)         204, 27
+port skew (ps)                   15.7
+static IR drop                   0.46% (share 0.5%)
+DRC, LVS                         clean
+================================ ==========================
+
+Hold at FF (+5.75 ps) leaves almost none of the 4 to 6 ps that flat timing at
+the top is expected to take. The worst paths are scan-chain hops whose
+capturing clock arrives about 30 ps after the launching one, and extraction
+read about 8.5 ps less slack than the flow's estimate at global route. A larger
+hold margin in the flow, or a hold fix on the routed database, is the next
+step. One mutant survives (``rtl/duc_mul.sv:79``) at 96.7%.

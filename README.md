@@ -17,8 +17,8 @@ The picture is the placed top (run top-4) on a temporary partition view of the
 
 The design is **not signed off**. The RTL of both levels, the reference model
 and both testbenches are complete and pass under the sign-off command's
-function checks. The partition is routed (flow timer +13.1 ps at SS), and its
-full sign-off run has not finished. The top is placed on a temporary partition view and has a first clock
+function checks. The partition is routed, and its full sign-off run passes every check
+but `record` (no `--record` run yet), with only 5.75 ps of hold at FF. The top is placed on a temporary partition view and has a first clock
 tree that misses its insertion, skew and lane-window targets. Routing of the
 top, GDS and the full sign-off runs are still to come. The RTL is not frozen.
 
@@ -27,7 +27,7 @@ top, GDS and the full sign-off runs are still to come. The RTL is not frozen.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition placed, worst slack +37.1 ps (flow timer) | band-5 |
-| | | partition routed, worst slack +13.1 ps, no hold violation (flow timer, not yet judged by sign-off) | band-6 |
+| | | partition routed, sign-off setup +78.0 ps at SS, hold +5.75 ps at FF; 26 sign-off checks pass, `record` not yet written | band-6 |
 | | | top placed, worst slack +35.6 ps without the lane ports, -99.9 ps on the lane ports before their forwarded clocks exist (estimate on a temporary partition view) | top-6 |
 | | | first top clock tree: -47.8 ps setup at SS, insertion and skew missed | top-7 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
@@ -42,7 +42,8 @@ top, GDS and the full sign-off runs are still to come. The RTL is not frozen.
 | lane clock spread | within 250 ps | 32 ps at SS (estimate) | top-7 |
 | insertion, skew | 600 ps, 100 ps | 640 ps, 144 ps at SS (estimate, missed) | top-7 |
 | lane window | within 40 ps of the forwarded clock | not met at SS on the first tree (hold -16.3 ps); the per-bit report is not written yet | top-7 |
-| static IR drop, DRC, LVS, full sign-off | see doc/plan.rst | not measured yet | |
+| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top not measured | band-6 |
+| DRC, LVS | clean | partition clean; top not run | band-6 |
 
 Run records are in [runs/](runs/README.rst), and the verification status in
 [doc/verification.rst](doc/verification.rst).
