@@ -7,7 +7,7 @@ CHECK_RUN = $(CHECK_ROOT)/scripts/check_run.py
 FLOW_HOME ?= /opt/orfs/flow
 
 # Designs
-CHECK_TOP_RESULTS ?= $(CHECK_ROOT)/build/loquat_duc/results/asap7/loquat_duc/base
+CHECK_TOP_RESULTS ?= $(CHECK_ROOT)/build/loquat_duc/results/asap7/loquat_duc/eco
 CHECK_BAND_RESULTS ?= $(CHECK_ROOT)/build/duc_band/results/asap7/duc_band/base
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_TOP_V ?= $(CHECK_TOP_RESULTS)/6_final.v
@@ -164,7 +164,7 @@ check-netlist-top:
 # Trial on a placed top
 # The netlist and placement-estimated parasitics of CHECK_TRIAL_ODB stand in
 # for the routed top's 6_final.v and 6_final.spef.
-CHECK_TRIAL_ODB ?= $(CHECK_TOP_RESULTS)/4_cts.odb
+CHECK_TRIAL_ODB ?= $(CHECK_ROOT)/build/loquat_duc/results/asap7/loquat_duc/base/4_cts.odb
 CHECK_TRIAL = $(CHECK_OUT)/trial
 
 checks-trial-inputs:

@@ -131,3 +131,6 @@ loquat_duc-check-scan: loquat_duc-place
 		openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/check_scan_top.tcl
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_BAND_ODB=$(TOP_BAND_VIEWS)/6_final.odb CHECK_SELFTEST=1 \
 		openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/check_scan_top.tcl
+
+# ECO rounds on the routed top
+include $(TOP_ROOT)/flow/loquat_duc/eco.mk

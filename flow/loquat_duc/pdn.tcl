@@ -27,7 +27,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 # M8/M9 mesh
 # The bumps are those of bumps.py: each rail on a 50 um grid of 16 um pads,
 # the two rails 25 um apart, the pattern centred on the die with VDD in the
-# west column and VSS in the south row. The two files must change together.
+# west column and VSS in the south row. pdn.tcl, eco_power.tcl and bumps.py
+# must change together.
 # Offsets count from the core origin, and a strap's offset is its centre.
 proc first_bump {extent} {
     set count [expr {int(floor(($extent - 25.0) / 50.0)) + 1}]
@@ -40,7 +41,8 @@ set west_column [expr {[first_bump [ord::dbu_to_microns [$die dx]]] - [ord::dbu_
 set south_row [expr {[first_bump [ord::dbu_to_microns [$die dy]]] - [ord::dbu_to_microns [$core yMin]]}]
 
 # M9 under the bump columns, 10 um wide: inside the 16 um pad and 12 um clear
-# of the other rail's pads.
+# of the other rail's pads. eco_power.tcl splits each into four straps of
+# 1.72 um after routing, because the deck allows M9 at most 2 um (M9.W.5).
 add_pdn_stripe -grid top -layer M9 -width 10.0 -spacing 15.0 -pitch 50.0 -offset $west_column -starts_with POWER
 
 # The M8 straps of the two rails alternate every 8.33 um, so each rail has one

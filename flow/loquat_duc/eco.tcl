@@ -1,0 +1,268 @@
+# Top ECO on the routed database: clock retrim, repairs, incremental route, fill
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::eco_clock [clock seconds]
+
+proc ::eco_step {name} {
+    set now [clock seconds]
+    puts [format "eco: step %-16s %5d s" $name [expr {$now - $::eco_clock}]]
+    set ::eco_clock $now
+}
+
+proc ::eco_hook {name} {
+    foreach script [env_var_or_empty LOQUAT_ECO_HOOKS] {
+        if {[file tail $script] eq $name} {
+            log_cmd source $script
+        }
+    }
+}
+
+proc ::eco_report {label} {
+    foreach corner $::env(CORNERS) {
+        foreach key {max min} {
+            puts [format "eco: %-15s %-4s %s worst slack %7.1f ps" $label $corner $key \
+                [sta::worst_slack -corner $corner -$key]]
+        }
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    puts "eco: $label failing endpoints setup [sta::endpoint_violation_count max],\
+        hold [sta::endpoint_violation_count min]"
+    puts "eco: $label slew violations [sta::max_slew_violation_count],\
+        capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# Load
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(LOQUAT_ECO_ODB)
+source $::env(SET_RC_TCL)
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(LOQUAT_ECO_SPEF)
+}
+# The port budgets are taken against a register chosen by its clock arrival
+# when the SDC is read, so the extracted parasitics go in first.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(SDC_FILE)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+::eco_step load
+::eco_report before
+
+# Snapshot
+log_cmd remove_fillers
+foreach inst [$block getInsts] {
+    set ::eco_master([$inst getName]) [[$inst getMaster] getName]
+    set ::eco_place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc ::eco_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set ::eco_pins_before([$net getName]) [::eco_pins $net]
+    }
+}
+set instances_before [llength [$block getInsts]]
+
+log_cmd global_route -start_incremental
+
+# Clock retrim and lane pins
+if {![info exists ::env(ECO_CLOCK_DIR)]} {
+    set ::env(ECO_CLOCK_DIR) $::env(REPORTS_DIR)/eco_clock
+}
+::eco_hook eco_clock.tcl
+::eco_hook eco_lane_apply.tcl
+# The nets that the clock and lane edits change have no parasitics until they
+# are routed, and the repairs see them without wire. Those edits keep to the
+# short lower nets of the tree (eco_clock_plan.py), and the hold margin
+# covers the difference, about 9 ps where an estimate was tried instead.
+# Estimates for single nets after the SPEF leave the resizer unable to run
+# (EST-0104).
+
+# Repairs
+# The lane paths stay as the clock tree hook built them, as in the flow's own
+# repair after global routing (grt_pre.tcl). The SDC is read again after the
+# repairs, because the lane pins also carry its multicycle paths.
+set_false_path -to [get_ports {lane*_data[*]}]
+::eco_report before_nolane
+set setup_before {}
+foreach corner $::env(CORNERS) {
+    lappend setup_before [sta::worst_slack -corner $corner -max]
+}
+repair_design_helper
+log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
+set setup_worse 0
+foreach corner $::env(CORNERS) before $setup_before {
+    if {[sta::worst_slack -corner $corner -max] < $before} {
+        set setup_worse 1
+    }
+}
+if {$setup_worse} {
+    repair_timing_helper -setup
+}
+set instances_added [expr {[llength [$block getInsts]] - $instances_before}]
+puts "eco: $instances_added cells added by the repairs"
+::eco_report repaired_nolane
+unset_path_exceptions -to [get_ports {lane*_data[*]}]
+log_cmd read_sdc $::env(SDC_FILE)
+::eco_step repair
+
+# Placement
+# Cells that kept their master and place are locked, so that the legalizer
+# moves only the new and resized ones.
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::eco_master($name)]
+        && $::eco_master($name) eq [[$inst getMaster] getName]
+        && $::eco_place($name) eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+log_cmd check_placement -verbose
+
+# Changed cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::eco_master($name)]
+        || $::eco_master($name) ne [[$inst getMaster] getName]
+        || $::eco_place($name) ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells new, resized or moved, [llength $locked] held in place"
+::eco_step placement
+
+# Dirty wires
+proc ::eco_unroute {net} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return 0
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy $wire
+    return 1
+}
+
+set unrouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        incr unrouted [::eco_unroute [$iterm getNet]]
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[info exists ::eco_pins_before($name)] && $::eco_pins_before($name) ne [::eco_pins $net]} {
+        incr unrouted [::eco_unroute $net]
+    }
+}
+puts "eco: wires removed from $unrouted nets"
+
+log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+::eco_step global_route
+
+# Detailed route
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+    lappend route_args -drc_report_iter_step 5
+}
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
+
+# A pin of an untouched net next to a new cell can lose every access point
+# that its old wire leaves free, and the router then stops with DRT-1231. The
+# wires of the nets it names are removed and the route is run again.
+set attempt 0
+while {[catch {tee -file $::env(LOG_DIR)/6_eco_drt_$attempt.log \
+    [list detailed_route {*}$route_args]} message]} {
+    set stream [open $::env(LOG_DIR)/6_eco_drt_$attempt.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {![llength $pins] || $attempt >= 3} {
+        error "eco: detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $pin for the access point retry"
+        }
+        puts "eco: wire of [[$iterm getNet] getName] removed for $pin"
+        ::eco_unroute [$iterm getNet]
+    }
+    incr attempt
+}
+
+set stream [open $drc_report]
+set violations [regexp -all {violation type:} [read $stream]]
+close $stream
+puts "eco: $violations DRC violations after the detailed route"
+if {$violations > 0} {
+    error "eco: $violations DRC violations left, see $drc_report"
+}
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+::eco_step detailed_route
+
+# Fill and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+log_cmd check_placement
+global_connect
+::eco_hook eco_power.tcl
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# ORFS copies 6_final.sdc from 5_route.sdc, which this variant never has.
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+::eco_step fill
+
+# Timing on the new wires
+# The repairs saw the old parasitics, so the result is extracted here once
+# more. The database is already written and keeps no extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
+}
+::eco_report routed
+set_false_path -to [get_ports {lane*_data[*]}]
+::eco_report routed_nolane
+::eco_step extraction

@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+"""Clock trim of the routed top: plans pad removals, lifts and new pads.
+
+Usage: eco_clock_plan.py NODES.csv GROUPS.csv PLAN.txt REPORT.txt
+
+Reads the clock nodes and sink groups that eco_clock.tcl writes from the
+routed parasitics at SS and writes the edits that eco_clock.tcl applies, one
+a line, in the order they must be applied.
+"""
+
+import csv
+import os
+import statistics
+import sys
+
+BAND_INSERTION = float(os.environ.get("BAND_CLOCK_INSERTION", "224"))
+READ_ADVANCE = float(os.environ.get("READ_REGISTER_ADVANCE", "60"))
+
+# A group counts as on time within this of the target.
+TOLERANCE = 12.0
+
+# Trunk cells: nothing is lifted onto their nets, and they are never padded.
+# A feed buffer changes a tap net, whose wires no estimate matches.
+FEEDS = False
+
+TRUNK_PREFIXES = ("clk_root_buf", "clk_trunk_buf", "clk_leg_buf", "clk_tap_buf")
+FIXED_NETS = ("clk_lane",)
+
+
+class Node:
+    def __init__(self, row):
+        self.name = row["inst"]
+        self.master = row["master"]
+        self.in_net = row["in_net"]
+        self.out_net = row["out_net"]
+        self.in_arr = float(row["in_arr"])
+        self.out_arr = float(row["out_arr"])
+        self.in_slew = float(row["in_slew"])
+        self.parent = None
+        self.children = []
+        self.groups = []
+
+    @property
+    def delay(self):
+        return self.out_arr - self.in_arr
+
+    def removable(self):
+        return self.name.startswith("clk_pad") and self.master.startswith("BUFx2_")
+
+    def trunk(self):
+        return self.name.startswith(TRUNK_PREFIXES)
+
+    def structural(self):
+        return self.trunk() or self.name.startswith(("clk_region_buf", "clk_band_buf"))
+
+    def holds_net(self):
+        # The long upper nets keep their pins, so that they keep their
+        # extracted parasitics in the ECO session: no edit may hang a cell on
+        # or off a net that a trunk, region or partition buffer drives.
+        return self.structural()
+
+
+class Group:
+    def __init__(self, row):
+        self.net = row["net"]
+        self.kind = row["kind"]
+        self.count = int(row["count"])
+        self.mean = float(row["mean"])
+        self.driver = None
+        self.fixed = self.kind == "lane" or self.net.startswith(FIXED_NETS)
+
+    def target(self, top):
+        if self.kind == "band":
+            return top - BAND_INSERTION
+        if self.kind == "read":
+            return top - READ_ADVANCE
+        return top
+
+
+def load(nodes_csv, groups_csv):
+    nodes = {row["inst"]: Node(row) for row in csv.DictReader(open(nodes_csv))}
+    by_out = {node.out_net: node for node in nodes.values()}
+    for node in nodes.values():
+        node.parent = by_out.get(node.in_net)
+        if node.parent:
+            node.parent.children.append(node)
+    groups = []
+    for row in csv.DictReader(open(groups_csv)):
+        group = Group(row)
+        group.driver = by_out.get(group.net)
+        if group.driver is None:
+            sys.exit(f"eco_clock_plan: group net {group.net} has no clock driver")
+        group.driver.groups.append(group)
+        groups.append(group)
+    roots = [node for node in nodes.values() if node.parent is None]
+    return nodes, groups, roots
+
+
+def subtree_groups(node):
+    found = list(node.groups)
+    for child in node.children:
+        found.extend(subtree_groups(child))
+    return found
+
+
+def shift(node, delta, arrival):
+    for group in subtree_groups(node):
+        arrival[group] += delta
+
+
+def plan(nodes, groups, roots, top, step, feeds):
+    arrival = {group: group.mean for group in groups}
+    lateness = lambda group: arrival[group] - group.target(top)
+    edits = []
+    fixed = lambda node: any(group.fixed for group in subtree_groups(node))
+
+    # Feed buffers on long tap nets, with their estimated gain
+    for name, gain in feeds.items():
+        node = nodes[name]
+        edits.append(f"feed {name}")
+        shift(node, -gain, arrival)
+
+    # Pads whose whole subtree is late
+    def remove_pass(node):
+        for child in list(node.children):
+            if child.removable() and not fixed(child) and not node.holds_net():
+                members = subtree_groups(child)
+                if members and min(lateness(group) for group in members) >= child.delay - 5:
+                    detach(child)
+                    edits.append(f"remove {child.name}")
+                    shift_children(child, node)
+                    continue
+            remove_pass(child)
+
+    def detach(pad):
+        pad.parent.children.remove(pad)
+
+    def shift_children(pad, parent):
+        for group in subtree_groups(pad):
+            arrival[group] -= pad.delay
+        for grandchild in pad.children:
+            grandchild.parent = parent
+            parent.children.append(grandchild)
+            remove_pass_single(grandchild)
+        for group in pad.groups:
+            group.driver = parent
+            parent.groups.append(group)
+
+    def remove_pass_single(node):
+        # A pad right below a removed one is judged again from its new parent.
+        if node.removable() and not fixed(node) and not node.parent.holds_net():
+            members = subtree_groups(node)
+            if members and min(lateness(group) for group in members) >= node.delay - 5:
+                parent = node.parent
+                parent.children.remove(node)
+                edits.append(f"remove {node.name}")
+                shift_children(node, parent)
+                return
+        remove_pass(node)
+
+    for root in roots:
+        remove_pass(root)
+
+    # Late groups left: lift the highest ancestor whose subtree is late
+    # enough, or take out the nearest pad above
+    stuck = set()
+    for _ in range(400):
+        late = [group for group in groups
+                if not group.fixed and group not in stuck and lateness(group) > TOLERANCE]
+        if not late:
+            break
+        group = max(late, key=lateness)
+        done = False
+        node = group.driver
+        chain = []
+        while node is not None and not node.trunk():
+            chain.append(node)
+            node = node.parent
+        for candidate in reversed(chain):
+            parent = candidate.parent
+            if parent is None or parent.parent is None or parent.holds_net() or parent.parent.holds_net():
+                continue
+            if parent.parent.name.startswith("clk_band_buf") or fixed(candidate):
+                continue
+            gain = candidate.in_arr - parent.in_arr
+            members = subtree_groups(candidate)
+            if gain > 5 and min(lateness(member) for member in members) >= gain - 10:
+                parent.children.remove(candidate)
+                candidate.parent = parent.parent
+                parent.parent.children.append(candidate)
+                edits.append(f"lift {candidate.name}")
+                for member in members:
+                    arrival[member] -= gain
+                done = True
+                break
+        if done:
+            continue
+        for candidate in chain:
+            if (candidate.removable() and not fixed(candidate) and candidate.parent is not None
+                    and not candidate.parent.holds_net()):
+                parent = candidate.parent
+                parent.children.remove(candidate)
+                edits.append(f"remove {candidate.name}")
+                for member in subtree_groups(candidate):
+                    arrival[member] -= candidate.delay
+                for grandchild in candidate.children:
+                    grandchild.parent = parent
+                    parent.children.append(grandchild)
+                for member in candidate.groups:
+                    member.driver = parent
+                    parent.groups.append(member)
+                done = True
+                break
+        if not done:
+            stuck.add(group)
+
+    # Early subtrees: pads ahead of the highest node whose subtree is early
+    def pad_pass(node):
+        for child in list(node.children):
+            members = [group for group in subtree_groups(child)]
+            if not members or fixed(child) or child.trunk() or node.holds_net():
+                pad_pass(child)
+                continue
+            deficit = -max(lateness(group) for group in members)
+            count = int(deficit // step)
+            if count > 0:
+                edits.append(f"pad {child.name} {count}")
+                for member in members:
+                    arrival[member] += count * step
+            pad_pass(child)
+
+    for root in roots:
+        pad_pass(root)
+
+    # Leaf trim: groups still half a step early
+    for group in groups:
+        if group.fixed:
+            continue
+        count = int(round(-lateness(group) / step))
+        if count <= 0:
+            continue
+        driver = group.driver
+        pure = not driver.children and len(driver.groups) == 1
+        if driver.trunk() or (driver.parent is not None and driver.parent.holds_net() and pure) \
+                or (driver.holds_net() and not pure):
+            continue
+        if pure:
+            edits.append(f"pad {driver.name} {count}")
+        else:
+            edits.append(f"split {group.net} {count}")
+        arrival[group] += count * step
+    return edits, arrival
+
+
+def main():
+    nodes_csv, groups_csv, plan_txt, report_txt = sys.argv[1:5]
+    nodes, groups, roots = load(nodes_csv, groups_csv)
+    pads = [node.delay for node in nodes.values() if node.removable() and node.in_slew < 60]
+    step = statistics.median(pads) if pads else 22.0
+
+    # A region buffer fed over a long tap net gets a buffer of its own.
+    # The gain is the wire delay saved plus the region buffer's own delay
+    # at a sharp input, roughly.
+    feeds = {}
+    for node in nodes.values():
+        if FEEDS and node.name.startswith("clk_region_buf") and node.parent and node.parent.trunk() and node.in_slew > 200:
+            wire = node.in_arr - node.parent.out_arr
+            feeds[node.name] = max(0.0, wire / 2 - step) + max(0.0, node.delay - 30)
+
+    band = [group.mean + BAND_INSERTION for group in groups if group.kind == "band"]
+    best = None
+    for top in range(int(min(band)) - 10, int(max(band)) + 30, 2):
+        trial_nodes, trial_groups, trial_roots = load(nodes_csv, groups_csv)
+        edits, arrival = plan(trial_nodes, trial_groups, trial_roots, float(top), step, feeds)
+        tops = [arrival[g] for g in trial_groups if g.kind == "reg" and not g.fixed]
+        late = sum(g.count for g in trial_groups if not g.fixed and arrival[g] - g.target(top) > TOLERANCE)
+        added = sum(int(e.split()[2]) for e in edits if e.startswith(("pad", "split")))
+        cost = added + 20 * late
+        if best is None or cost < best[0]:
+            best = (cost, top, edits, arrival, trial_groups, late, added)
+    cost, top, edits, arrival, trial_groups, late, added = best
+    with open(plan_txt, "w") as out:
+        out.write("\n".join(edits) + "\n")
+    with open(report_txt, "w") as out:
+        out.write(f"target {top} ps, step {step:.1f} ps, {len(edits)} edits, {added} pads, {late} sinks still late\n")
+        for kind in ("reg", "read", "band", "lane"):
+            members = [g for g in trial_groups if g.kind == kind]
+            if not members:
+                continue
+            before = [g.mean for g in members]
+            after = [arrival[g] for g in members]
+            out.write(f"{kind:5s} {len(members):4d} nets: {min(before):6.1f} to {max(before):6.1f} ps before, "
+                      f"{min(after):6.1f} to {max(after):6.1f} ps planned\n")
+        counts = {}
+        for edit in edits:
+            counts[edit.split()[0]] = counts.get(edit.split()[0], 0) + 1
+        out.write("edits: " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())) + "\n")
+        for g in sorted(trial_groups, key=lambda g: arrival[g] - g.target(top))[-10:]:
+            out.write(f"latest {g.net} {g.kind} {g.mean:.1f} -> {arrival[g]:.1f}\n")
+    print(open(report_txt).read(), end="")
+
+
+if __name__ == "__main__":
+    main()
