@@ -181,9 +181,11 @@ of the runs listed in :doc:`verification`.
        (``flow/loquat_duc/bumps.py``). The bump map is stated as the chip's
        assumption in :doc:`integration`.
      - sign-off ``ir`` at the top, both rails
-     - ``ir`` passes: VDD 1.42%, VSS 1.45% (top-19); the 10 um M9 straps that
-       carry it break the deck's 2 um maximum width (M9.W.5), so the grid
-       must change and the drop be measured again
+     - ``ir`` passes: VDD 1.42%, VSS 1.45% (top-19). The 10 um M9 straps
+       broke the deck's 2 um maximum width (M9.W.5), so the ECO stage splits
+       each into four 1.72 um straps, and on a copy of top-19 with the split
+       straps ``ir`` passes at VDD 1.47% and VSS 1.48%
+       (runs/top_power_grid.rst); ``drc`` not yet run on them
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,
@@ -195,7 +197,8 @@ of the runs listed in :doc:`verification`.
        sum per lane is derived in :doc:`plan`.
      - sign-off lane output checks at SS and FF; ``make check-lane-skew``
      - open: every bit within 40 ps at SS and FF and lane setup passes, but
-       lane hold misses by 1.0 ps on 5 bits at SS (top-19)
+       lane hold misses by 1.0 ps on 5 bits at SS (top-19); the ECO stage
+       buffers the 27 bits under 2 ps of hold at SS, not yet judged
    * - C4
      - The clock width rule was stated for M4 and M5 only, but the deck also
        has M6.W.3 and M7.W.3 (no even multiple of the minimum width), and DRC

@@ -292,8 +292,9 @@ VSS   18, from 39.075 to 889.075     4, from 7.81 to 157.81    72
 
 The VSS pads of the south row and the VDD pads of the north row overhang the
 die edge by 0.19 um. They must still be placed, because they land on the
-block's M9 and are counted as sources. Each pad sits on a 10 um M9 strap of
-its rail that runs the full height of the core, and 2 um M8 straps of the two
+block's M9 and are counted as sources. Each pad sits on four 1.72 um M9 straps
+of its rail (2.76 um pitch, 10 um across) that run the full height of the
+core, and 2 um M8 straps of the two
 rails alternate every 8.33 um under them. The static drop budget is 3% per
 rail, shared as 2.5% at the top and 0.5% in a partition, with each SRAM taken
 at 3 mW. The drop is signed off with ideal supplies at these pads, so the

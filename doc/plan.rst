@@ -251,6 +251,18 @@ the longest paths of the top. In test mode the ring tree's scan_clk passes
 delay buffers ahead of the ring mux, which put the ring registers into the
 core tree's window.
 
+That balance is set on placement parasitics, and the routed tree departs from
+them by up to 60 ps a leaf (run top-19). The ECO stage (``make
+loquat_duc-eco``) therefore measures the routed tree again at SS on its
+extracted parasitics and retrims it. It takes out delay buffers above leaves
+that are late, lifts a late subtree past one buffer, and adds delay buffers
+ahead of subtrees that are early, all against one target that it chooses to
+need the fewest buffers. No edit touches a net that a trunk, tap, region or
+partition buffer drives. Those nets are long and keep their extracted
+parasitics in the session, while every changed net is timed without wire
+until it is routed. Hold is then repaired with a 10 ps margin for that
+difference.
+
 The lane net clocks the 64 lane flops and the forwarded-clock driver
 ``duc_fclk_driver``, an inverter of the kit's cells. Its buffer is the only
 driver after the split between data and forwarded clock, and it stands just
@@ -315,11 +327,13 @@ horizontal M4 pin stripes are crossed by M5 macro straps. The chip's bumps are
 die: 18 columns and four rows per rail, eight rows from 7.81 to 182.81 um. The
 outer rows overhang the die by 0.19 um, and their pads keep the source points
 that lie inside the outline, because the block's edge is not the chip's. M9
-runs 10 um wide under every bump column (over the deck's 2 um maximum, M9.W.5,
-so it must become several straps of at most 2 um), and 2 um M8 straps of the two rails
+runs under every bump column as four straps of 1.72 um at a 2.76 um pitch
+(10 um in all, 1.04 um apart), because the deck allows M9 at most 2 um wide
+(M9.W.5). The flow lays one 10 um strap, and the ECO stage splits it with new
+V8 arrays at every crossing. 2 um M8 straps of the two rails
 alternate every 8.33 um, so an M7 strap reaches an M8 strap of its rail within
-8.3 um. For sign-off each bump is given as source points over its pad on the
-M9 strap. The 3% static drop is shared as 2.5% at the top and 0.5% in a
+8.3 um. For sign-off each bump is given as five source points on each of
+the four M9 straps under its pad. The 3% static drop is shared as 2.5% at the top and 0.5% in a
 partition, at 3 mW per SRAM. On the top-18 layout with this grid the drop was
 1.42% (VDD) and 1.77% (VSS), against 2.81% and 3.62% with the first mesh of
 1.6 um straps under bumps anchored at the die's corner

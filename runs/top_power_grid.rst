@@ -117,4 +117,37 @@ A first try at three 2 um straps per column (1 um apart, the middle one under
 the pad's centre), laid on a copy of the top-19 database, was rejected by the
 ir check before it measured anything: a source point at (14.075, 24.81) lay on
 no VDD wire. The strap placement from several stripe commands on one layer
-was not examined further, and the flow keeps the 10 um straps until it is.
+was not examined further.
+
+Split straps
+------------
+
+The flow still lays one 10 um strap under each column, and the ECO stage
+(``flow/loquat_duc/eco_power.tcl``, run by ``make loquat_duc-eco``) splits
+it after routing into four straps of 1.72 um at a 2.76 um pitch, 1.04 um
+apart, which fill the old outline exactly. Four straps of 1.8 um would need
+10.2 um. The V8 arrays under the old straps are replaced by one array at
+every crossing of a new strap with an M8 strap of its rail, 17 x 15 cuts of
+40 nm at the existing arrays' spacing, and the block pins follow the straps.
+``bumps.py`` puts each pad's five source points on each of the four strap
+centre lines.
+
+On a copy of the top-19 database with the split straps (36 straps replaced
+by 144, 396 V8 arrays by 1,584), sign-off ``ir``, ``grid`` and ``power``
+passed (``signoff run --only`` with [vars] pointed at the copy). Each column
+keeps 69% of its M9 copper and of its V8 cuts.
+
+==== ======================== ======================== ===========================
+rail top-19, 10 um straps     split straps             worst point after the split
+==== ======================== ======================== ===========================
+VDD  1.42%                    1.47% (10.3 mV)          u_band2 (294.72, 82.29)
+VSS  1.45%                    1.48% (10.4 mV)          u_band1 (160.30, 81.91)
+==== ======================== ======================== ===========================
+
+A geometry check of the edited database (in its build folder, not
+committed) found every M9 strap under 2 um, every pair of straps at least
+1 um apart, and every V8 cut enclosed by 20 nm on two opposite sides by M8
+and M9, and it failed on the unedited database and on copies broken on
+purpose. The deck itself (``drc``) was not run on the split straps, and
+current density was not looked at (the largest resistor current in the drop
+analysis was 6.62 mA on VDD).

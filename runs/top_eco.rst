@@ -1,0 +1,74 @@
+ECO of the routed top (top-19 eco)
+==================================
+
+Top-19 missed on its clock tree because the balance in ``cts_post.tcl`` was
+set on placement parasitics: the routed trunk came out about 60 ps faster than
+estimated and single leaves up to 60 ps either way, so the top's registers
+spread from 407.7 to 610.2 ps at SS. The same spread caused the setup misses on
+the band inputs, the hold misses on the SRAM read registers' scan inputs
+(a read register of one stream feeds the next stream's, and the two were
+clocked 136 ps apart) and the port-register skew. The first DRC windows also
+showed the 10 um M9 supply straps over the deck's 2 um maximum (M9.W.5).
+
+Rather than a third full run of the top, these were fixed on the routed
+database by a scripted ECO stage, ``make loquat_duc-eco`` (flow/loquat_duc/eco.mk),
+which the sign-off, ``make checks``, the scan simulation and ``make handoff``
+now read. It was run from commit 4f38813 on the top-19 database with
+``make loquat_duc-eco TOP_ECO_AFTER= TOP_THREADS=14`` (top-19 itself was built
+with 10 threads up to placement and 14 from the clock tree on, so the stage
+stamps of the earlier stages do not match a single thread count).
+
+The stage
+---------
+
+#. ``eco_lane.tcl`` times the lane pins at SS alone on the routed top, because
+   a generated clock's latency mixes corners when several are loaded. It
+   found 27 bits under 2 ps of hold, worst -1.0 ps (lane 0, bits 34 to 51),
+   as sign-off had.
+#. ``eco_clock.tcl`` measures every clock node and sink group of the routed
+   tree at SS from the extracted SPEF, and ``eco_clock_plan.py`` plans the
+   trim: delay buffers above late leaves are taken out, a late subtree is
+   lifted past one buffer, and delay buffers go in ahead of early subtrees,
+   all against one target chosen to need the fewest buffers. The read
+   registers keep their 60 ps advance and the partition pins their 224 ps.
+   No edit may touch a net that a trunk, tap, region or partition buffer
+   drives.
+#. ``eco_lane_apply.tcl`` puts a BUFx2 ahead of each of the 27 lane pins.
+#. ``eco.tcl`` repairs slew and then hold with a 10 ps margin, legalizes only
+   the new cells, removes the wires of every net whose pins changed, routes
+   them incrementally, places the fill again and runs ``eco_power.tcl``,
+   which splits each 10 um M9 strap into four 1.72 um straps at a 2.76 um
+   pitch with new V8 arrays at every crossing. ORFS then writes the final
+   report, netlist, SPEF and merged GDS.
+
+Two first attempts were stopped. In the first, the plan could also change the
+tap and region nets; those lost their extracted parasitics in the session,
+the tree looked up to 140 ps off, and hold repair asked for 4,278 buffers. An
+estimate from placement for the changed nets (``est::estimate_parasitic_net``)
+was no better on those long nets (a tap net at 50 ps against 160 ps routed)
+and left the resizer unable to run (EST-0104). The plan was then held off the
+long nets, and the changed nets, all short, are timed without wire. Against a
+placement estimate of them this was 4 to 9 ps optimistic, which the 10 ps hold
+margin covers.
+
+Plan and repair
+---------------
+
+::
+
+    target 541 ps, step 24.0 ps, 373 edits, 372 pads, 78 sinks still late
+    reg    499 nets:  451.4 to  610.0 ps before,  529.0 to  553.0 ps planned
+    read     8 nets:  410.0 to  567.3 ps before,  474.7 to  514.6 ps planned
+    band     4 nets:  263.1 to  289.1 ps before,  311.2 to  315.8 ps planned
+    edits: lift 14, pad 338, remove 21
+
+The 78 late sinks are two streams' read registers (``clk_read2``,
+``clk_read7``), which hang on a region tree that may not be changed, so they
+keep 26 and 45 ps of advance instead of 60.
+
+The session then found 11 slew violations (3 buffers) and 2,432 hold
+endpoints under the 10 ps margin, and inserted 2,736 hold buffers. With the
+lane pins left out, its timer read setup -12.7 ps at SS on 3 endpoints and
+hold +11.1 ps (SS) and +10.0 ps (FF) after the repair, before routing.
+
+RESULTS
