@@ -8,7 +8,9 @@ without taps). A dash means the stage did not produce the figure. Top WNS at
 placement includes the lane ports, which are judged against forwarded clocks
 that do not exist before the clock tree; the records give the figure without
 them. For top-18 the WNS is the lane ports' at SS and the hold figure is the
-shift mode's at SS (SH); its func hold is -24.8 ps at FF.
+shift mode's at SS (SH); its func hold is -24.8 ps at FF. The ECO row gives
+the ECO session's own timer after its repairs and before routing, with the
+lane pins left out and the changed clock nets without wire.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -36,6 +38,7 @@ top-18 with grid B         sign-off ir  -         -         -         -         
 top-19 trial v4            clock tree   -         -         -         -         -     -           `top_clock_balance`_
 top-19 trial B             global route -31.1     -1,088    -         0         -     -           `top_clock_balance`_
 top-19 (second pass)       sign-off     -30.2     -         -63.4 FF  0         -     4,905       `top_closure`_
+top-19 eco (ECO stage)     ECO repair   -12.7     -         +10.0 FF  -         -     -           `top_eco`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
@@ -49,3 +52,4 @@ top-19 (second pass)       sign-off     -30.2     -         -63.4 FF  0         
 .. _top_clock_balance: top_clock_balance.rst
 .. _top_power_grid: top_power_grid.rst
 .. _top_closure: top_closure.rst
+.. _top_eco: top_eco.rst

@@ -71,4 +71,17 @@ endpoints under the 10 ps margin, and inserted 2,736 hold buffers. With the
 lane pins left out, its timer read setup -12.7 ps at SS on 3 endpoints and
 hold +11.1 ps (SS) and +10.0 ps (FF) after the repair, before routing.
 
-RESULTS
+Detailed route
+--------------
+
+The detailed route visits the whole die in each of its first three passes,
+whatever the size of the change, about 35 to 40 minutes a pass on 14 threads
+here. The first attempt ended its first pass with 3,353 violations and its
+second with 1,222, and stopped 10 minutes into the third with DRT-1231 on
+``u_column3.u_stream1.ram_address[8]$_DFF_P_/D`` (a pin without an access
+point), a flop next to new hold buffers. ``eco.tcl`` then removed that net's
+wires and started the route again, as it is written to do up to three times.
+The router keeps its work only when it ends, so the second attempt started
+from the same state as the first.
+
+STATUS

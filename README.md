@@ -70,6 +70,15 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   routed tree departs from them. DRC had not finished on top-19, and its first
   windows already show the new M9 supply straps over the deck's maximum
   width.
+- An ECO stage on the routed top-19 database (`make loquat_duc-eco`,
+  [runs/top_eco.rst](runs/top_eco.rst)) retrims the clock tree on the
+  extracted parasitics, buffers the lane pins that are short of hold, repairs
+  hold and slew, and splits the M9 straps into four 1.72 um straps within
+  the deck's width (on a copy of top-19 the split passed `ir` at VDD 1.47%
+  and VSS 1.48%). Sign-off, `make checks`, the scan simulation and
+  `make handoff` now read its result. Its detailed route had not finished
+  when this was written, so none of its fixes has been judged yet, and the
+  figures above are still those of top-19.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
