@@ -84,4 +84,37 @@ wires and started the route again, as it is written to do up to three times.
 The router keeps its work only when it ends, so the second attempt started
 from the same state as the first.
 
-STATUS
+The second attempt ended its first three passes with 4,529, 2,402 and 2,353
+violations. From the fourth pass on it stalled at about 1,200 (1,204 after
+the fourth, 1,193 after the ninth). The report of the fifth pass shows why:
+
+::
+
+    890 violation type: Metal Spacing
+    221 violation type: Short
+     64 violation type: Lef58EolKeepOut
+    697 on M2, 277 on M1, 204 on M3
+    476 of 1,198 against VDD or VSS (the M1/M2 rails)
+
+Most of the rest involve clock nets that carry the tree builder's
+double-spacing rule (``CTS_NDR_*``), such as ``clknet_0_*`` nets below which
+the plan put delay buffers, and the lane nets next to them. In the full route
+these nets found room because everything was routed together. In the ECO they
+have to fit between the wires that stay, with twice the spacing, beside the
+rails.
+
+Outcome and next step
+---------------------
+
+The ECO did not produce a routed database in this session, so none of its
+fixes has been judged by sign-off, and the README keeps the top-19 figures.
+``eco.tcl`` now drops the non-default rule of every clock net whose wires it
+removes, and writes the database as ``6_eco_unclean.odb`` before it stops on
+violations, so that a stalled route can be examined. Neither change has been
+run yet. The retry after DRT-1231 restarts the route from its first pass,
+because the router writes its work to the database only when it ends, so a
+second stop of that kind costs the whole route again.
+
+The ECO run takes about 40 minutes for its first pass and 35 to 40 for each
+of the next two on 14 threads, so a round is close to two hours even without
+a retry.

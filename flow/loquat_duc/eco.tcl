@@ -166,8 +166,16 @@ proc ::eco_unroute {net} {
         return 0
     }
     odb::dbWire_destroy $wire
+    # A rerouted clock net loses the tree builder's double spacing. Between
+    # the wires that stay, the first ECO of top-19 left about 1,200
+    # violations of rerouted rule nets against the M1/M2 rails unresolved.
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ::eco_rules_dropped
+    }
     return 1
 }
+set ::eco_rules_dropped 0
 
 set unrouted 0
 foreach inst $changed {
@@ -181,7 +189,7 @@ foreach net [$block getNets] {
         incr unrouted [::eco_unroute $net]
     }
 }
-puts "eco: wires removed from $unrouted nets"
+puts "eco: wires removed from $unrouted nets, non-default rule dropped on $::eco_rules_dropped"
 
 log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -234,7 +242,8 @@ set violations [regexp -all {violation type:} [read $stream]]
 close $stream
 puts "eco: $violations DRC violations after the detailed route"
 if {$violations > 0} {
-    error "eco: $violations DRC violations left, see $drc_report"
+    log_cmd write_db $::env(RESULTS_DIR)/6_eco_unclean.odb
+    error "eco: $violations DRC violations left, see $drc_report and 6_eco_unclean.odb"
 }
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"

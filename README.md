@@ -76,9 +76,11 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   hold and slew, and splits the M9 straps into four 1.72 um straps within
   the deck's width (on a copy of top-19 the split passed `ir` at VDD 1.47%
   and VSS 1.48%). Sign-off, `make checks`, the scan simulation and
-  `make handoff` now read its result. Its detailed route had not finished
-  when this was written, so none of its fixes has been judged yet, and the
-  figures above are still those of top-19.
+  `make handoff` now read its result. Its first run did not finish: the
+  detailed route stalled at about 1,200 violations, mostly rerouted clock
+  nets with the tree builder's double-spacing rule against the M1/M2 rails.
+  None of its fixes has been judged yet, and the figures above are still
+  those of top-19.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
