@@ -184,8 +184,8 @@ of the runs listed in :doc:`verification`.
      - ``ir`` passes: VDD 1.42%, VSS 1.45% (top-19). The 10 um M9 straps
        broke the deck's 2 um maximum width (M9.W.5), so the ECO stage splits
        each into four 1.72 um straps, and on a copy of top-19 with the split
-       straps ``ir`` passes at VDD 1.47% and VSS 1.48%
-       (runs/top_power_grid.rst); ``drc`` not yet run on them
+       straps ``ir`` passes at VDD 1.47% and VSS 1.48% and ``drc`` finds
+       nothing in 364 windows (run top-19 m9, runs/top_power_grid.rst)
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,
@@ -209,5 +209,6 @@ of the runs listed in :doc:`verification`.
        (72 nm and 96 nm), and the top floor plan check builds every rule of
        the clock tree script and reads its widths back.
      - sign-off ``drc``; ``make loquat_duc-check-floorplan`` and its self-test
-     - floor plan check and self-test pass (top-19); sign-off ``drc`` not
-       yet run on top-19
+     - floor plan check and self-test pass (top-19); sign-off ``drc`` on
+       top-19 with the split M9 straps finds no M4.W.3 to M7.W.3 marker in
+       364 windows (run top-19 m9)

@@ -38,6 +38,7 @@ top-18 with grid B         sign-off ir  -         -         -         -         
 top-19 trial v4            clock tree   -         -         -         -         -     -           `top_clock_balance`_
 top-19 trial B             global route -31.1     -1,088    -         0         -     -           `top_clock_balance`_
 top-19 (second pass)       sign-off     -30.2     -         -63.4 FF  0         -     4,905       `top_closure`_
+top-19 m9 (split straps)   sign-off drc -         -         -         -         0     -           `top_power_grid`_
 top-19 eco (ECO stage)     ECO repair   -12.7     -         +10.0 FF  -         -     -           `top_eco`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 

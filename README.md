@@ -42,7 +42,7 @@ the others from the project's own checks on the same layout (`make checks`).
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 44.4 ps | band-7, top-19 |
 | signal slew | 320 ps | top: 20 pins over at SS, worst 446.8 ps (missed) | top-19 |
 | static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.42%, VSS 1.45% | band-7, top-19 |
-| DRC, LVS | clean | partition clean; top LVS clean; top DRC not finished on top-19, and its first windows show the 10 um M9 supply straps over the deck's 2 um maximum width (M9.W.5) | band-7, top-19 |
+| DRC, LVS | clean | partition clean; top LVS clean (top-19); top DRC clean in the 364 sampled windows on top-19 with the M9 straps split as the ECO stage does (sign-off `drc`, 2,304 s), where top-19 as built broke M9.W.5 | band-7, top-19, top-19 m9 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
 Run records are in [runs/](runs/README.rst): the clock tree trials in
@@ -67,15 +67,16 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   pass; setup at SS on the band inputs, hold on the SRAM read registers' scan
   inputs, the lane ports' hold by 1.0 ps, port-register skew and signal slew
   still fail, because the tree was balanced on placement parasitics and the
-  routed tree departs from them. DRC had not finished on top-19, and its first
-  windows already show the new M9 supply straps over the deck's maximum
-  width.
+  routed tree departs from them. Its 10 um M9 supply straps broke the deck's
+  2 um maximum width (M9.W.5).
 - An ECO stage on the routed top-19 database (`make loquat_duc-eco`,
   [runs/top_eco.rst](runs/top_eco.rst)) retrims the clock tree on the
   extracted parasitics, buffers the lane pins that are short of hold, repairs
   hold and slew, and splits the M9 straps into four 1.72 um straps within
-  the deck's width (on a copy of top-19 the split passed `ir` at VDD 1.47%
-  and VSS 1.48%). Sign-off, `make checks`, the scan simulation and
+  the deck's width. On a copy of top-19 with the split straps (top-19 m9),
+  `ir` passed at VDD 1.47% and VSS 1.48%, and `drc` found nothing in its
+  364 windows, so the three DRC rows (M4.W.3, M5.W.3, M9.W.5) are gone from
+  the pending list. Sign-off, `make checks`, the scan simulation and
   `make handoff` now read its result. Its first run did not finish: the
   detailed route stalled at about 1,200 violations, mostly rerouted clock
   nets with the tree builder's double-spacing rule against the M1/M2 rails.
