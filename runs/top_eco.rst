@@ -86,7 +86,8 @@ from the same state as the first.
 
 The second attempt ended its first three passes with 4,529, 2,402 and 2,353
 violations. From the fourth pass on it stalled at about 1,200 (1,204 after
-the fourth, 1,193 after the ninth). The report of the fifth pass shows why:
+the fourth, 1,193 after the ninth and the tenth), and it was stopped in its
+eleventh pass. The report of the fifth pass shows why:
 
 ::
 
