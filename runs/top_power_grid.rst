@@ -174,3 +174,6 @@ So the split straps and their V8 arrays pass the deck, and so do the clock
 nets' three-times-width rule on M4 to M7 (no M4.W.3 or M5.W.3 marker, against
 64 in top-18). This is the routing of top-19, not of the ECO, whose own
 rerouted nets have not been through the deck.
+
+``--only lvs,routing`` on the same copy (build/signoff_m9_lvs) passed both:
+lvs 7 of 7 items in 586 s, routing 6 of 6 in 633 s.
