@@ -42,7 +42,7 @@ the others from the project's own checks on the same layout (`make checks`).
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 44.4 ps | band-7, top-19 |
 | signal slew | 320 ps | top: 20 pins over at SS, worst 446.8 ps (missed) | top-19 |
 | static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.42%, VSS 1.45% | band-7, top-19 |
-| DRC, LVS | clean | partition clean; top LVS clean (top-19); top DRC clean in the 364 sampled windows on top-19 with the M9 straps split as the ECO stage does (sign-off `drc`, 2,304 s), where top-19 as built broke M9.W.5 | band-7, top-19, top-19 m9 |
+| DRC, LVS | clean | partition clean; top LVS and routing clean (top-19, and top-19 m9); top DRC clean in the 364 sampled windows on top-19 with the M9 straps split as the ECO stage does (sign-off `drc`, 2,304 s), where top-19 as built broke M9.W.5 | band-7, top-19, top-19 m9 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
 Run records are in [runs/](runs/README.rst): the clock tree trials in
