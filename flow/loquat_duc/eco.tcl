@@ -113,7 +113,7 @@ if {$setup_worse} {
     repair_timing_helper -setup
 }
 set instances_added [expr {[llength [$block getInsts]] - $instances_before}]
-puts "eco: $instances_added cells added by the repairs"
+puts "eco: $instances_added cells added by the clock trim, the lane buffers and the repairs"
 ::eco_report repaired_nolane
 unset_path_exceptions -to [get_ports {lane*_data[*]}]
 log_cmd read_sdc $::env(SDC_FILE)

@@ -4,19 +4,11 @@
 # tree came out up to 60 ps off per leaf. The tree is measured here at SS,
 # eco_clock_plan.py chooses pad removals, lifts and new pads, and the edits
 # are applied to the database. New cells sit on their node's location until
-# the detailed placement of the ECO. Every net whose pins change is listed in
-# ::eco_clock_nets for rerouting.
+# the detailed placement of the ECO.
 
-set ::eco_clock_nets {}
 set eco_clock_dir $::env(ECO_CLOCK_DIR)
 file mkdir $eco_clock_dir
 set block [ord::get_db_block]
-
-proc ::eco_clock_touch {net} {
-    if {$net ne "NULL"} {
-        lappend ::eco_clock_nets [$net getName]
-    }
-}
 
 proc ::eco_clock_input {inst} {
     foreach name {A CLK} {
@@ -107,7 +99,6 @@ exec python3 [file join [file dirname [info script]] eco_clock_plan.py] \
 # Edits
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set ::eco_clock_count 0
 
 proc ::eco_clock_cell {master location} {
@@ -124,12 +115,10 @@ proc ::eco_clock_cell {master location} {
 # A chain of pads ahead of one input
 proc ::eco_clock_pads {iterm count location} {
     set net [$iterm getNet]
-    ::eco_clock_touch $net
     for {set stage 0} {$stage < $count} {incr stage} {
         set pad [::eco_clock_cell $::eco_clock_pad_master $location]
         [$pad findITerm A] connect $net
         set net [[$pad findITerm Y] getNet]
-        ::eco_clock_touch $net
     }
     $iterm disconnect
     $iterm connect $net
@@ -139,19 +128,6 @@ set ::eco_clock_pad_master $pad_master
 proc ::eco_clock_edit {action name count} {
     set block [ord::get_db_block]
     switch $action {
-        feed {
-            set region [$block findInst $name]
-            set input [::eco_clock_input $region]
-            set tap [[[$input getNet] getFirstOutput] getInst]
-            lassign [$tap getLocation] tap_x tap_y
-            lassign [$region getLocation] region_x region_y
-            set feed [::eco_clock_cell $::eco_clock_feed_master [list [expr {($tap_x + $region_x) / 2}] [expr {($tap_y + $region_y) / 2}]]]
-            ::eco_clock_touch [$input getNet]
-            [$feed findITerm A] connect [$input getNet]
-            $input disconnect
-            $input connect [[$feed findITerm Y] getNet]
-            ::eco_clock_touch [[$feed findITerm Y] getNet]
-        }
         remove {
             set pad [$block findInst $name]
             set upper [[$pad findITerm A] getNet]
@@ -164,7 +140,6 @@ proc ::eco_clock_edit {action name count} {
             }
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $lower
-            ::eco_clock_touch $upper
         }
         lift {
             set inst [$block findInst $name]
@@ -174,8 +149,6 @@ proc ::eco_clock_edit {action name count} {
             set upper [[::eco_clock_input $driver] getNet]
             $input disconnect
             $input connect $upper
-            ::eco_clock_touch $net
-            ::eco_clock_touch $upper
         }
         pad {
             set inst [$block findInst $name]
@@ -198,8 +171,6 @@ proc ::eco_clock_edit {action name count} {
                 $iterm disconnect
                 $iterm connect [[$split findITerm Y] getNet]
             }
-            ::eco_clock_touch $net
-            ::eco_clock_touch [[$split findITerm Y] getNet]
             if {$count > 1} {
                 ::eco_clock_pads [$split findITerm A] [expr {$count - 1}] [$driver getLocation]
             }
@@ -210,7 +181,6 @@ proc ::eco_clock_edit {action name count} {
     }
 }
 
-set ::eco_clock_feed_master $feed_master
 set ::eco_clock_split_master $split_master
 set edits 0
 foreach line [split [string trim [read [open $eco_clock_dir/plan.txt]]] "\n"] {
@@ -222,7 +192,4 @@ foreach line [split [string trim [read [open $eco_clock_dir/plan.txt]]] "\n"] {
     }
     incr edits
 }
-set ::eco_clock_nets [lmap name [lsort -unique $::eco_clock_nets] {
-    expr {[$block findNet $name] eq "NULL" ? [continue] : $name}
-}]
-utl::info FLW 953 "clock trim: $edits edits, $::eco_clock_count new cells, [llength $::eco_clock_nets] nets to reroute"
+utl::info FLW 953 "clock trim: $edits edits, $::eco_clock_count new cells"

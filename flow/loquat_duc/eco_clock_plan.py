@@ -20,9 +20,6 @@ READ_ADVANCE = float(os.environ.get("READ_REGISTER_ADVANCE", "60"))
 TOLERANCE = 12.0
 
 # Trunk cells: nothing is lifted onto their nets, and they are never padded.
-# A feed buffer changes a tap net, whose wires no estimate matches.
-FEEDS = False
-
 TRUNK_PREFIXES = ("clk_root_buf", "clk_trunk_buf", "clk_leg_buf", "clk_tap_buf")
 FIXED_NETS = ("clk_lane",)
 
@@ -50,14 +47,11 @@ class Node:
     def trunk(self):
         return self.name.startswith(TRUNK_PREFIXES)
 
-    def structural(self):
-        return self.trunk() or self.name.startswith(("clk_region_buf", "clk_band_buf"))
-
     def holds_net(self):
         # The long upper nets keep their pins, so that they keep their
         # extracted parasitics in the ECO session: no edit may hang a cell on
         # or off a net that a trunk, region or partition buffer drives.
-        return self.structural()
+        return self.trunk() or self.name.startswith(("clk_region_buf", "clk_band_buf"))
 
 
 class Group:
@@ -103,60 +97,40 @@ def subtree_groups(node):
     return found
 
 
-def shift(node, delta, arrival):
-    for group in subtree_groups(node):
-        arrival[group] += delta
-
-
-def plan(nodes, groups, roots, top, step, feeds):
+def plan(groups, roots, top, step):
     arrival = {group: group.mean for group in groups}
     lateness = lambda group: arrival[group] - group.target(top)
     edits = []
     fixed = lambda node: any(group.fixed for group in subtree_groups(node))
 
-    # Feed buffers on long tap nets, with their estimated gain
-    for name, gain in feeds.items():
-        node = nodes[name]
-        edits.append(f"feed {name}")
-        shift(node, -gain, arrival)
+    def can_remove(pad):
+        return pad.removable() and not fixed(pad) and pad.parent is not None and not pad.parent.holds_net()
 
-    # Pads whose whole subtree is late
-    def remove_pass(node):
-        for child in list(node.children):
-            if child.removable() and not fixed(child) and not node.holds_net():
-                members = subtree_groups(child)
-                if members and min(lateness(group) for group in members) >= child.delay - 5:
-                    detach(child)
-                    edits.append(f"remove {child.name}")
-                    shift_children(child, node)
-                    continue
-            remove_pass(child)
-
-    def detach(pad):
-        pad.parent.children.remove(pad)
-
-    def shift_children(pad, parent):
+    # The pad's children and sinks move up to its parent.
+    def remove(pad):
+        parent = pad.parent
+        parent.children.remove(pad)
+        edits.append(f"remove {pad.name}")
         for group in subtree_groups(pad):
             arrival[group] -= pad.delay
-        for grandchild in pad.children:
-            grandchild.parent = parent
-            parent.children.append(grandchild)
-            remove_pass_single(grandchild)
+        for child in pad.children:
+            child.parent = parent
+            parent.children.append(child)
         for group in pad.groups:
             group.driver = parent
             parent.groups.append(group)
+        return pad.children
 
-    def remove_pass_single(node):
-        # A pad right below a removed one is judged again from its new parent.
-        if node.removable() and not fixed(node) and not node.parent.holds_net():
-            members = subtree_groups(node)
-            if members and min(lateness(group) for group in members) >= node.delay - 5:
-                parent = node.parent
-                parent.children.remove(node)
-                edits.append(f"remove {node.name}")
-                shift_children(node, parent)
-                return
-        remove_pass(node)
+    # Pads whose whole subtree is late; a pad right below a removed one is
+    # judged again from its new parent
+    def remove_pass(node):
+        members = subtree_groups(node)
+        if can_remove(node) and members and min(lateness(group) for group in members) >= node.delay - 5:
+            for child in remove(node):
+                remove_pass(child)
+            return
+        for child in list(node.children):
+            remove_pass(child)
 
     for root in roots:
         remove_pass(root)
@@ -180,7 +154,7 @@ def plan(nodes, groups, roots, top, step, feeds):
             parent = candidate.parent
             if parent is None or parent.parent is None or parent.holds_net() or parent.parent.holds_net():
                 continue
-            if parent.parent.name.startswith("clk_band_buf") or fixed(candidate):
+            if fixed(candidate):
                 continue
             gain = candidate.in_arr - parent.in_arr
             members = subtree_groups(candidate)
@@ -196,19 +170,8 @@ def plan(nodes, groups, roots, top, step, feeds):
         if done:
             continue
         for candidate in chain:
-            if (candidate.removable() and not fixed(candidate) and candidate.parent is not None
-                    and not candidate.parent.holds_net()):
-                parent = candidate.parent
-                parent.children.remove(candidate)
-                edits.append(f"remove {candidate.name}")
-                for member in subtree_groups(candidate):
-                    arrival[member] -= candidate.delay
-                for grandchild in candidate.children:
-                    grandchild.parent = parent
-                    parent.children.append(grandchild)
-                for member in candidate.groups:
-                    member.driver = parent
-                    parent.groups.append(member)
+            if can_remove(candidate):
+                remove(candidate)
                 done = True
                 break
         if not done:
@@ -217,7 +180,7 @@ def plan(nodes, groups, roots, top, step, feeds):
     # Early subtrees: pads ahead of the highest node whose subtree is early
     def pad_pass(node):
         for child in list(node.children):
-            members = [group for group in subtree_groups(child)]
+            members = subtree_groups(child)
             if not members or fixed(child) or child.trunk() or node.holds_net():
                 pad_pass(child)
                 continue
@@ -254,25 +217,15 @@ def plan(nodes, groups, roots, top, step, feeds):
 
 def main():
     nodes_csv, groups_csv, plan_txt, report_txt = sys.argv[1:5]
-    nodes, groups, roots = load(nodes_csv, groups_csv)
+    nodes, groups, _ = load(nodes_csv, groups_csv)
     pads = [node.delay for node in nodes.values() if node.removable() and node.in_slew < 60]
     step = statistics.median(pads) if pads else 22.0
-
-    # A region buffer fed over a long tap net gets a buffer of its own.
-    # The gain is the wire delay saved plus the region buffer's own delay
-    # at a sharp input, roughly.
-    feeds = {}
-    for node in nodes.values():
-        if FEEDS and node.name.startswith("clk_region_buf") and node.parent and node.parent.trunk() and node.in_slew > 200:
-            wire = node.in_arr - node.parent.out_arr
-            feeds[node.name] = max(0.0, wire / 2 - step) + max(0.0, node.delay - 30)
 
     band = [group.mean + BAND_INSERTION for group in groups if group.kind == "band"]
     best = None
     for top in range(int(min(band)) - 10, int(max(band)) + 30, 2):
-        trial_nodes, trial_groups, trial_roots = load(nodes_csv, groups_csv)
-        edits, arrival = plan(trial_nodes, trial_groups, trial_roots, float(top), step, feeds)
-        tops = [arrival[g] for g in trial_groups if g.kind == "reg" and not g.fixed]
+        _, trial_groups, trial_roots = load(nodes_csv, groups_csv)
+        edits, arrival = plan(trial_groups, trial_roots, float(top), step)
         late = sum(g.count for g in trial_groups if not g.fixed and arrival[g] - g.target(top) > TOLERANCE)
         added = sum(int(e.split()[2]) for e in edits if e.startswith(("pad", "split")))
         cost = added + 20 * late

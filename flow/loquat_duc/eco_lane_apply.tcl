@@ -3,9 +3,8 @@
 # The buffer drives the port's net and sits at the old driver, which now
 # drives a net of its own. Its delay moves the bit later against the
 # forwarded clock. The bits listed are the earliest of their lane, so their
-# setup side has room. The nets go on ::eco_lane_nets for rerouting.
+# setup side has room.
 
-set ::eco_lane_nets {}
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set lines [split [string trim [read [open $::env(ECO_LANE_OUT)]]] "\n"]
@@ -43,6 +42,5 @@ foreach line $lines {
     $buffer setDoNotTouch $held_inst
     $net setDoNotTouch $held_net
     $inner setDoNotTouch $held_net
-    lappend ::eco_lane_nets [$net getName] [$inner getName]
 }
 utl::info FLW 966 "lane hold: $count buffers ahead of lane pins"

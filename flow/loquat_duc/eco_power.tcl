@@ -282,7 +282,7 @@ proc ::eco_power::run {} {
         odb::dbBox_destroy $box
     }
 
-    utl::info FLW 950 "M9 supply straps: $wires_replaced replaced by $wires_created,\
+    utl::info FLW 970 "M9 supply straps: $wires_replaced replaced by $wires_created,\
         $pins_replaced pin boxes by $pins_created, $vias_removed V8 arrays removed, $vias_created created"
 }
 
