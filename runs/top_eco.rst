@@ -104,6 +104,46 @@ these nets found room because everything was routed together. In the ECO they
 have to fit between the wires that stay, with twice the spacing, beside the
 rails.
 
+Third and fourth attempts
+-------------------------
+
+``eco.tcl`` drops the non-default rule of every clock net whose wires it
+removes (77 nets). The third attempt ran the stage unchanged otherwise; its
+first pass stood at 2,248 violations at 80% of the die, against 3,641 at the
+same point of the second attempt. It was stopped there, because a trial on
+its repaired database had shown two misses that the route would have kept:
+
+* Setup on the band inputs. Re-read after the repairs, the SDC put the
+  inputs' budget at the mean port register arrival again, and the timer read
+  -20.1 ps at SS on 8 endpoints (``band7_valid`` to
+  ``u_column3.u_stream1.u_fifo.push_ready``). The capture register is at its
+  target (541.3 ps late arrival, against 537.1 ps for the register that the
+  budget takes), but the input nets carry the flow's hold buffers on their
+  shared part (``hold6708``, ``hold6702``, ``hold6703``, 112 ps at SS) in
+  front of 270 ps of logic. In the trial, ``repair_timing -setup`` after the
+  hold pass resized 12 cells and reached +0.4 ps, and a second hold pass
+  (138 buffers) brought hold back to +10.0 ps at FF without touching setup.
+* Slew on long signal nets. ``repair_design`` reads the nets that keep their
+  SPEF through wire load models (EST-0027), which give no wire, so 9 pins on
+  placement buffers driving 29 to 42 fF of wire stayed over 320 ps. Upsizing
+  each driver on the extracted wire, one size at a time, brought all nine
+  under 291 ps in the trial.
+
+The fourth attempt, from this commit, adds both: ``::eco_slew_resize``
+upsizes the drivers (8 drivers for the 9 pins), and the repairs run hold,
+setup with a 10 ps margin, and hold again. Before routing its timer read,
+lane pins left out, setup +12.1 ps at SS, hold +11.1 ps (SS) and +10.0 ps
+(FF), with 2,738 hold buffers and 6 cells resized for setup. Four slew pins
+remain, all on two tap nets of the clock tree (``clk_tap1``:
+``clk_region_buf1_east/A`` 389.3 ps, ``clk_pad53/A`` 362.3 ps; ``clk_tap3``:
+``clk_pad367/A`` 327.3 ps, ``clk_pad161/A`` 321.6 ps at SS in the session).
+Those nets run about 500 um on M4 and M5 with 41 to 46 fF of wire, and the
+slew at their far ends is set by the wire: the trial's upsizing of
+``clk_tap_buf1`` from BUFx16f to BUFx24 moved 389.3 ps to 386.7 ps. The fix
+belongs in the tree (the tap nets on M6 and M7, or a repeater half way), and
+either changes the tree's delays that the balance rests on, so the ECO
+leaves them.
+
 Outcome and next step
 ---------------------
 

@@ -27,6 +27,8 @@ LANE_HOLD_MARGIN = 2
 # Hold margin (ps) of the repair. The clock nets that the trim changes have
 # no extracted parasitics in the session.
 ECO_HOLD_MARGIN = 10
+# Setup margin (ps) of the repair at SS, for the same reason.
+ECO_SETUP_MARGIN = 10
 
 .PHONY: loquat_duc-eco-lane loquat_duc-eco
 
@@ -42,7 +44,7 @@ loquat_duc-eco-lane: $(TOP_ECO_AFTER)
 loquat_duc-eco: loquat_duc-eco-lane
 	$(TOP_STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_IN)" "$(TOP_ECO_OUT)" \
 		$(TOP_ORFS) FLOW_VARIANT=eco LOQUAT_ECO_ODB=$(TOP_RESULTS)/6_final.odb \
-		LOQUAT_ECO_SPEF=$(TOP_RESULTS)/6_final.spef LOQUAT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		LOQUAT_ECO_SPEF=$(TOP_RESULTS)/6_final.spef LOQUAT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LOQUAT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_LANE_OUT=$(TOP_ECO_RESULTS)/lane_hold.txt \
 		'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_lane_apply.tcl $(TOP_ECO_DIR)/eco_power.tcl' \
 		ADDITIONAL_GDS=$(TOP_BAND_VIEWS)/6_final.gds \

@@ -91,27 +91,76 @@ if {![info exists ::env(ECO_CLOCK_DIR)]} {
 # Estimates for single nets after the SPEF leave the resizer unable to run
 # (EST-0104).
 
+# Slew on the extracted wire
+# repair_design sees the nets that keep their SPEF through wire load models
+# (EST-0027), which give no wire, so a long signal net over the limit stays
+# over it. Its driver is upsized here while the timer reads its SPEF, one
+# size at a time, until the worst pin is under 290 ps. Clock nets and drivers
+# that are not buffers are left to the report.
+proc ::eco_slew_resize {} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set resized 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins $name]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[llength [get_property $driver clocks]] > 0
+            || ![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[LR])$} $master -> size vt]} {
+            puts "eco: slew of $name left, driver [get_full_name $driver] ($master)"
+            continue
+        }
+        set before [::eco_pin_slew $pin]
+        if {$before < 290.0} {
+            # An earlier upsize on the same net mended it.
+            continue
+        }
+        foreach next [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+            replace_cell [get_full_name $cell] ${next}_$vt
+            if {[::eco_pin_slew $pin] < 290.0} {
+                break
+            }
+        }
+        incr resized
+        puts [format "eco: slew of %s %.1f -> %.1f ps, %s %s -> %s" $name $before \
+            [::eco_pin_slew $pin] [get_full_name $cell] $master [get_property $cell ref_name]]
+    }
+    puts "eco: $resized slew drivers upsized"
+}
+
+proc ::eco_pin_slew {pin} {
+    set worst 0.0
+    foreach key {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $key]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 # Repairs
 # The lane paths stay as the clock tree hook built them, as in the flow's own
 # repair after global routing (grt_pre.tcl). The SDC is read again after the
 # repairs, because the lane pins also carry its multicycle paths.
 set_false_path -to [get_ports {lane*_data[*]}]
 ::eco_report before_nolane
-set setup_before {}
-foreach corner $::env(CORNERS) {
-    lappend setup_before [sta::worst_slack -corner $corner -max]
-}
 repair_design_helper
+::eco_slew_resize
+# Hold, then setup, then hold again. After the first hold pass the band
+# inputs were 20 to 34 ps short at SS in a trial on top-19, behind hold
+# buffers on their shared nets (runs/top_eco.rst). The setup pass resizes
+# them, and the second hold pass, which keeps every load's setup slack, puts
+# what hold still needs on the short branches.
 log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
-set setup_worse 0
-foreach corner $::env(CORNERS) before $setup_before {
-    if {[sta::worst_slack -corner $corner -max] < $before} {
-        set setup_worse 1
-    }
-}
-if {$setup_worse} {
-    repair_timing_helper -setup
-}
+log_cmd repair_timing -setup -setup_margin $::env(LOQUAT_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
 set instances_added [expr {[llength [$block getInsts]] - $instances_before}]
 puts "eco: $instances_added cells added by the clock trim, the lane buffers and the repairs"
 ::eco_report repaired_nolane
