@@ -144,6 +144,33 @@ belongs in the tree (the tap nets on M6 and M7, or a repeater half way), and
 either changes the tree's delays that the balance rests on, so the ECO
 leaves them.
 
+The fourth attempt's route ended its first two passes with 3,117 and 973
+violations and stopped with DRT-1231 on the same pin as the first attempt,
+after 90% of its third pass. The retry (``6_eco_drt_1.log``) ended its
+passes with 4,074, 1,923, 1,907, 998, 971 and 971 violations, and was
+stopped in its seventh. The report of its fifth pass:
+
+::
+
+    971 violations: 728 Metal Spacing, 169 Short, 58 Lef58EolKeepOut
+    652 on M2, 277 on M1, 32 on M3
+    458 between a clock net and VDD or VSS
+    161 between a clock net and a cell, 167 between two signal nets
+
+Dropping the rule on the rerouted nets did not reach the cause. The clock
+nets in those violations include nets that the ECO never touched
+(``clk_trunk`` against VDD at y = 178.75 um, ``clk_tap0`` against VSS), which
+the router had ripped up to clear violations next to them and could not lay
+again with the tree's double spacing between the rails and the new cells.
+The base route of top-19 had ended with none.
+
+The fifth attempt drops the rules (``clk_wide`` and the tree builder's
+``CTS_NDR_*``) on every clock net before the detailed route, so that a wire
+that the router lays again takes the default rules; the wires that stay keep
+their drawn width. It also reroutes, ahead of the route, the net of each pin
+listed in ``flow/loquat_duc/eco_access.txt``, now the one pin of the two
+DRT-1231 stops, because a stop costs the whole route again.
+
 Outcome and next step
 ---------------------
 

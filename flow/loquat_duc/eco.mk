@@ -18,6 +18,7 @@ TOP_ECO_LANE_IN = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_E
 TOP_ECO_IN = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/lane_hold.txt \
 	$(TOP_ECO_DIR)/eco.tcl $(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_clock_plan.py \
 	$(TOP_ECO_DIR)/eco_lane_apply.tcl $(TOP_ECO_DIR)/eco_power.tcl $(TOP_ECO_DIR)/final_pre.tcl \
+	$(TOP_ECO_DIR)/eco_access.txt \
 	$(TOP_BACKEND) $(TOP_BAND_VIEW_FILES) $(TOP_BAND_VIEWS)/6_final.gds $(TOP_ROOT)/constraints/loquat_duc.sdc
 TOP_ECO_OUT = $(addprefix $(TOP_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
 	6_final.spef 6_final.v 6_final.def 6_final.gds)
@@ -46,6 +47,7 @@ loquat_duc-eco: loquat_duc-eco-lane
 		$(TOP_ORFS) FLOW_VARIANT=eco LOQUAT_ECO_ODB=$(TOP_RESULTS)/6_final.odb \
 		LOQUAT_ECO_SPEF=$(TOP_RESULTS)/6_final.spef LOQUAT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LOQUAT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_LANE_OUT=$(TOP_ECO_RESULTS)/lane_hold.txt \
+		LOQUAT_ECO_ACCESS=$(TOP_ECO_DIR)/eco_access.txt \
 		'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_lane_apply.tcl $(TOP_ECO_DIR)/eco_power.tcl' \
 		ADDITIONAL_GDS=$(TOP_BAND_VIEWS)/6_final.gds \
 		RUN_SCRIPT=$(TOP_ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds

@@ -240,9 +240,42 @@ foreach net [$block getNets] {
 }
 puts "eco: wires removed from $unrouted nets, non-default rule dropped on $::eco_rules_dropped"
 
+# Pins known to lose their access points (eco_access.txt)
+set stream [open $::env(LOQUAT_ECO_ACCESS)]
+foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set iterm [$block findITerm $line]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $line (eco_access.txt)"
+    }
+    incr unrouted [::eco_unroute [$iterm getNet]]
+    puts "eco: wire of [[$iterm getNet] getName] removed ahead for $line"
+}
+close $stream
+
 log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 ::eco_step global_route
+
+# Clock wire rules
+# The router rips up and reroutes wires that stay, too, where a change near
+# them leaves violations. With the tree's rules (clk_wide, CTS_NDR_*) kept,
+# the fourth attempt stalled at 971 violations, 458 of them between clock
+# nets that the ECO never touched (clk_trunk, clk_tap0) and the M1/M2 rails
+# (runs/top_eco.rst). The rules are dropped on every clock net here. Wires
+# that stay keep their drawn width and spacing; a clock net rerouted now gets
+# the default width, and the final extraction times it as routed.
+set rules_dropped 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules_dropped
+    }
+}
+puts "eco: non-default rule dropped on $rules_dropped more nets before the detailed route"
 
 # Detailed route
 set route_args {}
