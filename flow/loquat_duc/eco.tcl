@@ -247,7 +247,8 @@ foreach line [split [read $stream] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    set iterm [$block findITerm $line]
+    # The database keeps the bus brackets of a flattened name escaped.
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $line]]
     if {$iterm eq "NULL"} {
         error "eco: no pin $line (eco_access.txt)"
     }
