@@ -146,6 +146,9 @@ proc ::eco_clock_edit {action name count} {
             set input [::eco_clock_input $inst]
             set net [$input getNet]
             set driver [[$net getFirstOutput] getInst]
+            if {![string match BUFx* [[$driver getMaster] getName]]} {
+                utl::error FLW 957 "lift of $name past [$driver getName], which is not a buffer"
+            }
             set upper [[::eco_clock_input $driver] getNet]
             $input disconnect
             $input connect $upper

@@ -154,6 +154,11 @@ def plan(groups, roots, top, step):
             parent = candidate.parent
             if parent is None or parent.parent is None or parent.holds_net() or parent.parent.holds_net():
                 continue
+            # Only a buffer may be passed. A lift past a clock gate took
+            # 64 registers off their gate in a run (sign-off equiv), and one
+            # past an inverter would turn the clock over.
+            if not parent.master.startswith("BUFx"):
+                continue
             if fixed(candidate):
                 continue
             gain = candidate.in_arr - parent.in_arr
