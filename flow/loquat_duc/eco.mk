@@ -1,11 +1,11 @@
 # ECO stage of the top on its routed database (flow variant eco)
 #
-# One round, because each detailed route of the whole top takes well over an
-# hour however small the change. The lane pins are first judged at SS alone
-# on the routed top. The round then retrims the clock tree on the extracted
-# parasitics, buffers the lane pins that are short of hold, repairs slew and
-# hold, routes the changes and splits the M9 straps. ORFS takes the result
-# through the final report and the GDS merge.
+# One round, because each detailed route visits the whole top however small
+# the change. The lane pins are first judged at SS alone on the routed top,
+# as a report. The round then retrims the clock tree on the extracted
+# parasitics, repairs slew, hold and setup, routes the changes and splits the
+# M9 straps. ORFS takes the result through the final report and the GDS
+# merge.
 
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/loquat_duc/eco
 TOP_ECO_DIR = $(TOP_ROOT)/flow/loquat_duc
@@ -15,9 +15,9 @@ TOP_ECO_AFTER ?= loquat_duc-final
 
 TOP_ECO_LANE_IN = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_DIR)/eco_lane.tcl \
 	$(TOP_BACKEND) $(TOP_BAND_VIEW_FILES) $(TOP_ROOT)/constraints/loquat_duc.sdc
-TOP_ECO_IN = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/lane_hold.txt \
+TOP_ECO_IN = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 	$(TOP_ECO_DIR)/eco.tcl $(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_clock_plan.py \
-	$(TOP_ECO_DIR)/eco_lane_apply.tcl $(TOP_ECO_DIR)/eco_power.tcl $(TOP_ECO_DIR)/final_pre.tcl \
+	$(TOP_ECO_DIR)/eco_power.tcl $(TOP_ECO_DIR)/final_pre.tcl \
 	$(TOP_ECO_DIR)/eco_access.txt \
 	$(TOP_BACKEND) $(TOP_BAND_VIEW_FILES) $(TOP_BAND_VIEWS)/6_final.gds $(TOP_ROOT)/constraints/loquat_duc.sdc
 TOP_ECO_OUT = $(addprefix $(TOP_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
@@ -46,8 +46,7 @@ loquat_duc-eco: loquat_duc-eco-lane
 	$(TOP_STAGE) $(TOP_STAMPS)/eco "$(TOP_ECO_IN)" "$(TOP_ECO_OUT)" \
 		$(TOP_ORFS) FLOW_VARIANT=eco LOQUAT_ECO_ODB=$(TOP_RESULTS)/6_final.odb \
 		LOQUAT_ECO_SPEF=$(TOP_RESULTS)/6_final.spef LOQUAT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LOQUAT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		ECO_LANE_OUT=$(TOP_ECO_RESULTS)/lane_hold.txt \
 		LOQUAT_ECO_ACCESS=$(TOP_ECO_DIR)/eco_access.txt \
-		'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_lane_apply.tcl $(TOP_ECO_DIR)/eco_power.tcl' \
+		'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_power.tcl' \
 		ADDITIONAL_GDS=$(TOP_BAND_VIEWS)/6_final.gds \
 		RUN_SCRIPT=$(TOP_ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds

@@ -78,13 +78,17 @@ set instances_before [llength [$block getInsts]]
 
 log_cmd global_route -start_incremental
 
-# Clock retrim and lane pins
+# Clock retrim
+# The lane pins are left as they are. A BUFx2 ahead of each of the 27 lane
+# pins short of hold at SS (up to -1.0 ps) made them pass hold but miss setup
+# by up to 15.6 ps in a routed run (runs/top_eco.rst): on those bits the
+# window's setup and hold slack add up to about 1 ps, and no cell adds so
+# little. The fix is the lane's spread, not a delay.
 if {![info exists ::env(ECO_CLOCK_DIR)]} {
     set ::env(ECO_CLOCK_DIR) $::env(REPORTS_DIR)/eco_clock
 }
 ::eco_hook eco_clock.tcl
-::eco_hook eco_lane_apply.tcl
-# The nets that the clock and lane edits change have no parasitics until they
+# The nets that the clock edits change have no parasitics until they
 # are routed, and the repairs see them without wire. Those edits keep to the
 # short lower nets of the tree (eco_clock_plan.py), and the hold margin
 # covers the difference, about 9 ps where an estimate was tried instead.

@@ -3,7 +3,8 @@
 # With several corners loaded a generated clock's latency mixes them, so the
 # lane ports are judged in a session that holds only the slow corner. Each
 # bit whose hold slack is under LANE_HOLD_MARGIN (ps) is written with its
-# slack to ECO_LANE_OUT; the next ECO round puts a buffer ahead of its pin.
+# slack to ECO_LANE_OUT, as a report: the ECO round leaves the lane pins
+# alone (eco.tcl says why).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
