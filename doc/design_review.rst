@@ -167,9 +167,10 @@ of the runs listed in :doc:`verification`.
        delay buffers ahead of the ring mux, sized after the tree to put the
        ring registers into the core window (``flow/loquat_duc/cts_post.tcl``).
      - sign-off ``slack`` hold in shift at SS, TT and FF; ``make scan-shift-top``
-     - open: the ring bridge paths pass in top-19, but shift hold still
-       misses on the SRAM read registers' scan inputs (-63.4 ps at FF);
-       scan shift simulation passes
+     - open: after the ECO stage (top-19 eco) the SRAM read registers' scan
+       inputs pass, but 7 ring bridge paths miss shift hold by up to
+       -17.9 ps at FF, because the ECO retrims the core tree and repairs
+       hold in func only; scan shift simulation passes
    * - C2
      - Eight bump rows 25 um apart need 191.0 um, and the die is 190.62 um
        tall, so the centred outer rows are cut by 0.19 um. Dropping the cut
@@ -197,8 +198,11 @@ of the runs listed in :doc:`verification`.
        sum per lane is derived in :doc:`plan`.
      - sign-off lane output checks at SS and FF; ``make check-lane-skew``
      - open: every bit within 40 ps at SS and FF and lane setup passes, but
-       lane hold misses by 1.0 ps on 5 bits at SS (top-19); the ECO stage
-       buffers the 27 bits under 2 ps of hold at SS, not yet judged
+       lane hold misses by 1.1 ps on 5 bits at SS and by 0.3 ps on 1 bit at
+       FF in shift (top-19 eco). A BUFx2 ahead of the 27 bits short of hold
+       (fifth ECO attempt) made them miss setup by 15.6 ps instead, which
+       confirms the finding: on those bits setup and hold add up to about
+       1 ps, and only a narrower spread mends them
    * - C4
      - The clock width rule was stated for M4 and M5 only, but the deck also
        has M6.W.3 and M7.W.3 (no even multiple of the minimum width), and DRC

@@ -8,9 +8,9 @@ without taps). A dash means the stage did not produce the figure. Top WNS at
 placement includes the lane ports, which are judged against forwarded clocks
 that do not exist before the clock tree; the records give the figure without
 them. For top-18 the WNS is the lane ports' at SS and the hold figure is the
-shift mode's at SS (SH); its func hold is -24.8 ps at FF. The ECO row gives
-the ECO session's own timer after its repairs and before routing, with the
-lane pins left out and the changed clock nets without wire.
+shift mode's at SS (SH); its func hold is -24.8 ps at FF. The top-19 eco
+row is the sign-off of the ECO stage's sixth attempt; its shift hold is
+-17.9 ps at FF.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -39,7 +39,7 @@ top-19 trial v4            clock tree   -         -         -         -         
 top-19 trial B             global route -31.1     -1,088    -         0         -     -           `top_clock_balance`_
 top-19 (second pass)       sign-off     -30.2     -         -63.4 FF  0         -     4,905       `top_closure`_
 top-19 m9 (split straps)   sign-off drc -         -         -         -         0     -           `top_power_grid`_
-top-19 eco (ECO stage)     ECO repair   -12.7     -         +10.0 FF  -         -     -           `top_eco`_
+top-19 eco (ECO stage)     sign-off     -22.7     -71.3     -1.7 FF   -         -     -           `top_eco`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst

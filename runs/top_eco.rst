@@ -171,18 +171,117 @@ their drawn width. It also reroutes, ahead of the route, the net of each pin
 listed in ``flow/loquat_duc/eco_access.txt``, now the one pin of the two
 DRT-1231 stops, because a stop costs the whole route again.
 
-Outcome and next step
----------------------
+Fifth attempt: routed, and two faults found by sign-off
+------------------------------------------------------
 
-The ECO did not produce a routed database in this session, so none of its
-fixes has been judged by sign-off, and the README keeps the top-19 figures.
-``eco.tcl`` now drops the non-default rule of every clock net whose wires it
-removes, and writes the database as ``6_eco_unclean.odb`` before it stops on
-violations, so that a stalled route can be examined. Neither change has been
-run yet. The retry after DRT-1231 restarts the route from its first pass,
-because the router writes its work to the database only when it ends, so a
-second stop of that kind costs the whole route again.
+With the rules dropped (270 more nets) and the pin's net rerouted ahead, the
+route ended its passes with 2,356, 264, 240, 5 and 0 violations, in 2,020 s
+on 14 threads, and the stage finished (fill, M9 split, extraction, final
+report, merged GDS). Its own timer on the extracted wires read, lane pins
+left out, setup -17.7 ps at SS on 6 endpoints, hold -1.8 ps at FF on 2, and
+14 slew pins.
 
-The ECO run takes about 40 minutes for its first pass and 35 to 40 for each
-of the next two on 14 threads, so a round is close to two hours even without
-a retry.
+A full sign-off of it was started and stopped after 12 minutes, once these
+had shown:
+
+* ``equiv``: 64 registers' next states differ from the synthesised netlist
+  (``u_column1.u_stream0.encode_data`` and ``u_column3.u_stream1.encode_data``),
+  and ``gatesim`` failed every test on the final netlist (lane 1 and lane 3
+  data from core cycle 166). The clock plan had lifted
+  ``clkbuf_0_u_column1.u_stream0.encode_clk`` and its twin in column 3 past
+  their driver, which is the stream's encode clock gate, so those registers
+  ran ungated. A lift may now pass a buffer only, in the planner and again
+  in ``eco_clock.tcl`` (FLW-957). The replanned trim lifts the four
+  ``clkbuf_2_*`` buffers below ``clkbuf_0`` instead; 376 edits, 102 sinks
+  still late (up to 560 ps planned against 553).
+* ``slack``: the lane ports passed hold at SS but missed setup, -15.6 ps at
+  SS on the 27 buffered bits (-5.0 ps at TT, -1.6 ps at FF). On those bits
+  the setup and hold slack add up to about 1 ps, so a BUFx2 of about 17 ps
+  only moves the miss. The lane pins are now left unbuffered
+  (``eco_lane_apply.tcl`` is gone); ``eco_lane.tcl`` still writes the bits
+  short of hold at SS as a report.
+* ``clocks``: port registers 51.5 ps from the mean at SS (36 of 1,328 over
+  46.5 ps) and 50.1 ps at FF (96 over), against 83.8 ps and 262 over in
+  top-19. The early end at SS is the lane 0 flops (447.6 ps against a mean
+  of 499.1 ps), which the trim may not touch.
+* ``slack`` besides the lanes: setup -20.7 ps at SS on the band inputs (6
+  endpoints), hold -1.8 ps at FF (2, ``u_band0/scan_out[1]`` to
+  ``scan_lockup_1_1``) and -18.0 ps at FF in shift (9, ring bridge flops
+  ``u_ring_west.pass_frame`` to ``cfg_out_data``).
+* ``electrical``: 14 slew pins at SS, the four on the two tap nets and ten
+  new ones on signal nets rerouted by the ECO (``_24021_/A2`` 363.8 ps).
+
+Passed in those 12 minutes: lock, size, design, structure, placement,
+crossings, grid, bench, parasitics, corners, coverage, macros, constrained,
+exceptions and sdc. ``power`` and ``ir`` stopped because the workload failed
+on the final netlist. DRC, LVS, routing and mutants had not finished.
+
+Sixth attempt (top-19 eco)
+--------------------------
+
+Run from commit a0a6c83 with ``make loquat_duc-eco TOP_ECO_AFTER= TOP_THREADS=14``.
+The clock plan: target 541 ps, 376 edits (338 pads, 21 removals, 17 lifts,
+each past a buffer), 102 sinks still late. No lane pin was buffered. The
+session found 2,432 hold endpoints under its 10 ps margin (2,736 buffers),
+resized 6 cells for setup, and added 2 more hold buffers; before routing it
+read setup +12.1 ps at SS, hold +11.1 ps (SS) and +10.0 ps (FF), lanes left
+out. 3,174 cells were new, resized or moved and 29,984 held in place; the
+wires of 2,783 nets were removed, and the rules of 79 rerouted and 268 other
+clock nets dropped. The route ended its passes with 2,377, 289, 256, 7 and
+0 violations. The stage took 47 minutes in all on 14 threads.
+
+Full sign-off with ``--record`` (``signoff run signoff/loquat_duc.toml
+--record -j 12``), the project's checks (``make checks``), the lane table
+(``make lane-skew-table LANE_SKEW_RUN="top-19 eco"``) and the scan shift
+simulation (``make scan-shift-top``) on its result:
+
+========================== =============================== ===============================
+figure                     top-19                          top-19 eco
+========================== =============================== ===============================
+setup func SS (sign-off)   -30.2 ps, 47 endpoints          -22.7 ps, 6 endpoints
+hold func (sign-off)       -2.5 SS, -37.5 TT, -63.4 FF     -1.7 ps at FF, 1 endpoint
+hold shift (sign-off)      -2.5 SS, -37.5 TT, -63.4 FF     -17.9 ps at FF, 7 endpoints
+lane output hold           -1.0 ps at SS, 5 bits           -1.1 ps at SS, 5 bits; -0.3 ps at FF in shift, 1 bit
+port registers             83.8 / 78.1 / 74.7 ps           51.6 / pass / 50.9 ps (SS / TT / FF)
+slew pins over 320 ps      20 SS, 10 TT, 5 FF              14 SS, 4 TT, 4 FF
+flat skew (own)            202.5 ps                        117.8 ps
+flat insertion (own)       610.2 ps                        588.2 ps
+flat setup (own)           -38.2 ps at SS                  -11.1 ps at SS
+flat hold (own)            -63.4 ps at FF                  -18.5 ps at FF
+equiv, gatesim             pass                            pass
+IR drop VDD / VSS          1.42% / 1.45%                   1.47% / 1.59%
+LVS, routing               pass                            pass
+========================== =============================== ===============================
+
+What is left, and why:
+
+* Setup on the band inputs (-22.7 ps, ``band6_valid`` to
+  ``u_column3.u_stream0.u_fifo.push_ready``): three hold buffers (99 ps at
+  SS, one from the flow and two from the ECO) sit on the input's shared net
+  ahead of 280 ps of logic. The session timed the new nets without wire and
+  read +12.1 ps, so it did not see this.
+* Hold at the partition boundary: flat, ``u_band0`` ``sum_row[5]`` through
+  ``scan_out[1]`` to the lockup latch ``scan_lockup_1_1`` misses by 16.5 to
+  18.5 ps at every corner, where sign-off, which times the partition through
+  its Liberty view, reads -1.7 ps at FF. The lockup latch is fed straight
+  from the partition's scan output.
+* Hold in shift (-17.9 ps at FF, ring bridge flops): the ECO repairs hold in
+  func only.
+* Slew: the four far sinks of ``clk_tap1`` and ``clk_tap3`` (about 500 um of
+  M4 and M5 each), and ten signal nets at SS that the ECO rerouted
+  (``_24021_/A2``, 361.2 ps), over 320 ps.
+* Port registers and flat skew: the lane flops, which no edit may touch, are
+  the early end (447.6 ps at SS against a mean of 499.2 ps).
+* Lane hold at SS (-1.1 ps, lane 0 bit 37): the bits' setup and hold slack
+  add up to about 1 ps.
+
+Next step
+---------
+
+A second ECO round on this database, in the same stage form, would take the
+session's parasitics from its own extraction and can mend the setup, the
+boundary hold (a hold buffer after ``scan_out[1]``), the ten signal slew pins
+and, in a session with the shift SDC, the shift hold. The tap-net slew and the
+lane flops' early clock need a change to the tree: the tap nets on M6 and M7
+or a repeater half way, and the lane nets brought into the balance. The lane
+window needs the bit spread narrowed, as doc/plan.rst derives.

@@ -10,9 +10,9 @@ as a top `loquat_duc` with eight copies of one hardened partition `duc_band`.
 
 ![routed top](runs/top_route.png)
 
-The picture is the routed top (run top-19): four columns, each with two
-upright SRAMs at its outer ends and two partitions between them, under the
-M8 supply straps.
+The picture is the routed top after its ECO stage (run top-19 eco): four
+columns, each with two upright SRAMs at its outer ends and two partitions
+between them, under the M8 supply straps.
 
 ## Targets and results
 
@@ -22,26 +22,26 @@ the others from the project's own checks on the same layout (`make checks`).
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition: setup +78.0 ps at SS, hold +5.75 ps at FF | band-7 |
-| | | top: setup -30.2 ps at SS (47 band-input paths), +3.1 ps at TT, +2.5 ps at FF; hold -2.5 ps at SS, -37.5 ps at TT, -63.4 ps at FF (SRAM read registers' scan inputs) | top-19 |
-| | | top in shift: setup +738.6 ps, hold as in func | top-19 |
-| | | flat, both netlists (own): setup -38.2 ps at SS (read register to partition), hold -63.4 ps at FF; partition boundary hold -24.7 ps at FF | top-19 |
+| | | top: setup -22.7 ps at SS (6 band-input paths); hold -1.7 ps at FF (1 endpoint, partition scan output to a lockup latch), SS and TT pass | top-19 eco |
+| | | top in shift: hold -17.9 ps at FF (7 ring bridge paths) | top-19 eco |
+| | | flat, both netlists (own): setup -11.1 ps at SS (read register to partition); hold -16.5 ps at SS, -18.0 ps at TT, -18.5 ps at FF (partition scan output to the lockup latch) | top-19 eco |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition output to lane pins | at most 4 cycles, equal on all lanes | 3 cycles on all four lanes | top bench on the RTL; `make check-netlist` (top-19) |
 | partition cells | planned 27,000, size ratio 1.5 | 40,958 after synthesis | band-7 |
-| top's own cells | planned 15,000, size ratio 1.5 of 30,000 | 24,778 after synthesis, 30,019 placed and routed | top-19 |
+| top's own cells | planned 15,000, size ratio 1.5 of 30,000 | 24,778 after synthesis, 30,019 placed and routed; the ECO adds 3,139 (clock trim and repairs) | top-19, top-19 eco |
 | partition utilization | 58% | 58.2% | band-7 |
 | outline | at most 10,250 um2 (partition), 172,200 um2 (top) | 10,246 um2; 903.15 x 190.62 um, 172,158 um2 (4.7:1) | band-7, top-19 |
 | SLVT share | at most 32% | partition 6.9%, top 1.8% | band-7, top-19 |
 | FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
 | NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
 | partition clock tree | insertion 350 ps, skew 80 ps at SS | 239.1 ps, 30.6 ps | band-7 |
-| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 610.2 ps, skew 202.5 ps (missed); partitions 448.1 to 506.6 ps, top registers 407.7 to 610.2 ps | top-19 |
-| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | missed: 83.8 ps at SS, 78.1 ps at TT, 74.7 ps at FF, 262 of 1,328 over | top-19 |
+| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 588.2 ps, skew 117.8 ps (missed); partitions 489.2 to 528.7 ps, top registers 470.4 to 588.2 ps | top-19 eco |
+| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | missed: 51.6 ps at SS (36 of 1,328 over 46.5 ps), 50.9 ps at FF (96 over); TT within 46.5 ps | top-19 eco |
 | lane clock spread | within 250 ps | 90.4 ps at SS | top-19 |
-| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -33.0 ps (lane 0, bit 37, SS) and -22.4 ps at FF; sign-off lane setup passes, lane hold misses by 1.0 ps on 5 bits | top-19 |
+| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -33.1 ps (lane 0, bit 37, SS) and -22.4 ps at FF; sign-off lane setup passes, lane hold misses by 1.1 ps on 5 bits at SS and by 0.3 ps on 1 bit at FF in shift | top-19 eco |
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 44.4 ps | band-7, top-19 |
-| signal slew | 320 ps | top: 20 pins over at SS, worst 446.8 ps (missed) | top-19 |
-| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.42%, VSS 1.45% | band-7, top-19 |
+| signal slew | 320 ps | top: 14 pins over at SS, 4 at TT and FF, worst 382.9 ps on a clock tap net's far end (missed) | top-19 eco |
+| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.59% | band-7, top-19 eco |
 | DRC, LVS | clean | partition clean; top LVS and routing clean (top-19, and top-19 m9); top DRC clean in the 364 sampled windows on top-19 with the M9 straps split as the ECO stage does (sign-off `drc`, 2,304 s), where top-19 as built broke M9.W.5 | band-7, top-19, top-19 m9 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
@@ -61,27 +61,22 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
 - The top `loquat_duc` was rebuilt in a second pass (run top-19) with a clock
   tree balanced to the partitions, a new bump map and supply mesh, scan chains
   that start with their partition's chain, buffer trees on the test inputs,
-  and a shift-mode hold repair. Its sign-off was run check by check on the
-  routed layout (`signoff run --only`, not yet a full recorded run). IR drop,
-  LVS, equivalence, RTL comparison, crossings, clock slew, grid and power now
-  pass; setup at SS on the band inputs, hold on the SRAM read registers' scan
-  inputs, the lane ports' hold by 1.0 ps, port-register skew and signal slew
-  still fail, because the tree was balanced on placement parasitics and the
-  routed tree departs from them. Its 10 um M9 supply straps broke the deck's
-  2 um maximum width (M9.W.5).
-- An ECO stage on the routed top-19 database (`make loquat_duc-eco`,
+  and a shift-mode hold repair. Its tree had been balanced on placement
+  parasitics, and the routed tree departed from them.
+- A scripted ECO stage on the routed top-19 database (`make loquat_duc-eco`,
   [runs/top_eco.rst](runs/top_eco.rst)) retrims the clock tree on the
-  extracted parasitics, buffers the lane pins that are short of hold, repairs
-  hold and slew, and splits the M9 straps into four 1.72 um straps within
-  the deck's width. On a copy of top-19 with the split straps (top-19 m9),
-  `ir` passed at VDD 1.47% and VSS 1.48%, and `drc` found nothing in its
-  364 windows, so the three DRC rows (M4.W.3, M5.W.3, M9.W.5) are gone from
-  the pending list. Sign-off, `make checks`, the scan simulation and
-  `make handoff` now read its result. Its first run did not finish: the
-  detailed route stalled at about 1,200 violations, mostly rerouted clock
-  nets with the tree builder's double-spacing rule against the M1/M2 rails.
-  None of its fixes has been judged yet, and the figures above are still
-  those of top-19.
+  extracted parasitics, upsizes the drivers of long signal nets, repairs
+  hold, setup and hold again, reroutes the changes and splits the 10 um M9
+  supply straps into four 1.72 um straps within the deck's width. Its sixth
+  attempt (run top-19 eco, commit a0a6c83) routed with no violation, and its
+  full recorded sign-off (`signoff run --record`) passes equivalence, gate
+  simulation, LVS, routing, IR drop, power, crossings, coverage and mutants.
+  It still fails on setup of 6 band-input paths (-22.7 ps at SS), hold of 1
+  path at FF (-1.7 ps) and of 7 ring bridge paths in shift (-17.9 ps), lane
+  hold by 1.1 ps (5 bits), port register skew (51.6 ps at SS against 46.5)
+  and 14 slew pins, four of them at the far ends of two clock tap nets.
+  `make checks` fails on the same classes; the lane report and the scan
+  shift simulation pass.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
@@ -110,8 +105,8 @@ with coverage (partition) and mutants (both levels) through
 floor plan check and `signoff run --early`, and synthesizes the top on views of
 the placed partition for the top's `signoff run --early`. It also builds the top bench
 that loads the partition counters near saturation (`make bench-counter-limit`).
-It took 32 minutes on 15 cores on its own; a rehearsal on a clean clone with an
-empty HOME passed in 60 minutes while a layout run shared the machine. The top's floor plan check needs the top placed, so it
+CI passed on commit c8a545b in 1,415 s (24 minutes) on this machine's 15 cores,
+from a clean checkout with an empty HOME. The top's floor plan check needs the top placed, so it
 runs in `make signoff`, not in CI.
 
 ## Building
