@@ -37,7 +37,7 @@ the others from the project's own checks on the same layout (`make checks`).
 | partition clock tree | insertion 350 ps, skew 80 ps at SS | 239.1 ps, 30.6 ps | band-7 |
 | top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 588.2 ps, skew 117.8 ps (missed); partitions 489.2 to 528.7 ps, top registers 470.4 to 588.2 ps | top-19 eco |
 | port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | missed: 51.6 ps at SS (36 of 1,328 over 46.5 ps), 50.9 ps at FF (96 over); TT within 46.5 ps | top-19 eco |
-| lane clock spread | within 250 ps | 90.4 ps at SS | top-19 |
+| lane clock spread | within 250 ps | 82.6 ps at SS | top-19 eco |
 | lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -33.1 ps (lane 0, bit 37, SS) and -22.4 ps at FF; sign-off lane setup passes, lane hold misses by 1.1 ps on 5 bits at SS and by 0.3 ps on 1 bit at FF in shift | top-19 eco |
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 44.4 ps | band-7, top-19 |
 | signal slew | 320 ps | top: 14 pins over at SS, 4 at TT and FF, worst 382.9 ps on a clock tap net's far end (missed) | top-19 eco |
