@@ -186,7 +186,9 @@ of the runs listed in :doc:`verification`.
        broke the deck's 2 um maximum width (M9.W.5), so the ECO stage splits
        each into four 1.72 um straps, and on a copy of top-19 with the split
        straps ``ir`` passes at VDD 1.47% and VSS 1.48% and ``drc`` finds
-       nothing in 364 windows (run top-19 m9, runs/top_power_grid.rst)
+       nothing in 364 windows (run top-19 m9, runs/top_power_grid.rst). On
+       the ECO stage's result, which carries the split straps, ``ir`` passes
+       at VDD 1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco)
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,
@@ -215,4 +217,5 @@ of the runs listed in :doc:`verification`.
      - sign-off ``drc``; ``make loquat_duc-check-floorplan`` and its self-test
      - floor plan check and self-test pass (top-19); sign-off ``drc`` on
        top-19 with the split M9 straps finds no M4.W.3 to M7.W.3 marker in
-       364 windows (run top-19 m9)
+       364 windows (run top-19 m9), nor on top-19 eco, whose rerouted clock
+       nets take the default width

@@ -39,7 +39,7 @@ top-19 trial v4            clock tree   -         -         -         -         
 top-19 trial B             global route -31.1     -1,088    -         0         -     -           `top_clock_balance`_
 top-19 (second pass)       sign-off     -30.2     -         -63.4 FF  0         -     4,905       `top_closure`_
 top-19 m9 (split straps)   sign-off drc -         -         -         -         0     -           `top_power_grid`_
-top-19 eco (ECO stage)     sign-off     -22.7     -71.3     -1.7 FF   -         -     -           `top_eco`_
+top-19 eco (ECO stage)     sign-off     -22.7     -71.3     -1.7 FF   -         0     5,135       `top_eco`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst

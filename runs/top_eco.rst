@@ -233,7 +233,10 @@ clock nets dropped. The route ended its passes with 2,377, 289, 256, 7 and
 Full sign-off with ``--record`` (``signoff run signoff/loquat_duc.toml
 --record -j 12``), the project's checks (``make checks``), the lane table
 (``make lane-skew-table LANE_SKEW_RUN="top-19 eco"``) and the scan shift
-simulation (``make scan-shift-top``) on its result:
+simulation (``make scan-shift-top``) on its result. Sign-off failed on
+``slack`` and left ``clocks`` and ``electrical`` open; the lane output hold
+in shift at FF (-0.3 ps, one bit) had no pending row then and now has one.
+``runs/signoff.csv`` holds the run's recorded figures.
 
 ========================== =============================== ===============================
 figure                     top-19                          top-19 eco
@@ -251,6 +254,8 @@ flat hold (own)            -63.4 ps at FF                  -18.5 ps at FF
 equiv, gatesim             pass                            pass
 IR drop VDD / VSS          1.42% / 1.45%                   1.47% / 1.59%
 LVS, routing               pass                            pass
+DRC, 364 of 1,820 windows  M9.W.5 (pending then)           clean (2,967 s)
+verdict                    SIGNOFF FAIL                    SIGNOFF FAIL, 26 checks pass
 ========================== =============================== ===============================
 
 What is left, and why:

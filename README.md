@@ -42,7 +42,7 @@ the others from the project's own checks on the same layout (`make checks`).
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 44.4 ps | band-7, top-19 |
 | signal slew | 320 ps | top: 14 pins over at SS, 4 at TT and FF, worst 382.9 ps on a clock tap net's far end (missed) | top-19 eco |
 | static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.59% | band-7, top-19 eco |
-| DRC, LVS | clean | partition clean; top LVS and routing clean (top-19, and top-19 m9); top DRC clean in the 364 sampled windows on top-19 with the M9 straps split as the ECO stage does (sign-off `drc`, 2,304 s), where top-19 as built broke M9.W.5 | band-7, top-19, top-19 m9 |
+| DRC, LVS | clean | partition clean; top DRC clean in the 364 sampled windows of 1,820 (sign-off `drc`, 2,967 s), LVS and routing clean | band-7, top-19 eco |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
 Run records are in [runs/](runs/README.rst): the clock tree trials in
@@ -69,8 +69,9 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   hold, setup and hold again, reroutes the changes and splits the 10 um M9
   supply straps into four 1.72 um straps within the deck's width. Its sixth
   attempt (run top-19 eco, commit a0a6c83) routed with no violation, and its
-  full recorded sign-off (`signoff run --record`) passes equivalence, gate
-  simulation, LVS, routing, IR drop, power, crossings, coverage and mutants.
+  full recorded sign-off (`signoff run --record`, SIGNOFF FAIL, 26 checks
+  pass) passes DRC, LVS, routing, equivalence, gate simulation, IR drop,
+  power, crossings, coverage and mutants.
   It still fails on setup of 6 band-input paths (-22.7 ps at SS), hold of 1
   path at FF (-1.7 ps) and of 7 ring bridge paths in shift (-17.9 ps), lane
   hold by 1.1 ps (5 bits), port register skew (51.6 ps at SS against 46.5)
