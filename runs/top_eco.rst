@@ -33,9 +33,12 @@ The stage
    registers keep their 60 ps advance and the partition pins their 224 ps.
    No edit may touch a net that a trunk, tap, region or partition buffer
    drives.
-#. ``eco_lane_apply.tcl`` puts a BUFx2 ahead of each of the 27 lane pins.
-#. ``eco.tcl`` repairs slew and then hold with a 10 ps margin, legalizes only
-   the new cells, removes the wires of every net whose pins changed, routes
+#. In the first five attempts ``eco_lane_apply.tcl`` put a BUFx2 ahead of
+   each of the 27 lane pins; the sixth leaves the lane pins alone (see below).
+#. ``eco.tcl`` repairs slew and then hold with a 10 ps margin (from the
+   fourth attempt: slew, upsized drivers of long nets, hold, setup and hold
+   again), legalizes only the new cells, removes the wires of every net
+   whose pins changed (from the fifth: drops the clock wire rules), routes
    them incrementally, places the fill again and runs ``eco_power.tcl``,
    which splits each 10 um M9 strap into four 1.72 um straps at a 2.76 um
    pitch with new V8 arrays at every crossing. ORFS then writes the final
