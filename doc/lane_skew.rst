@@ -99,8 +99,9 @@ Results
 
 The figures below are from run top-19 eco, the ECO stage's final database
 (``eco/6_final.odb``, md5 9e782571f687) and SPEF with the band-7 partition
-views, at commit a0a6c83. The ECO leaves the lane paths as top-19 built them,
-and every figure is within 0.1 ps of top-19's. The worked example above is
+views, at commit a0a6c83. The ECO leaves the lane paths as top-19 built them:
+each lane's earliest and latest bit is within 0.1 ps of top-19's, while the
+lane clocks' earliest edge at SS moved from 501.0 to 507.3 ps. The worked example above is
 from the earlier run top-18.
 
 Each lane's earliest and latest bit, in ps after the falling edge of its

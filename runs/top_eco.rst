@@ -212,7 +212,7 @@ had shown:
   ``scan_lockup_1_1``) and -18.0 ps at FF in shift (9, ring bridge flops
   ``u_ring_west.pass_frame`` to ``cfg_out_data``).
 * ``electrical``: 14 slew pins at SS, the four on the two tap nets and ten
-  new ones on signal nets rerouted by the ECO (``_24021_/A2`` 363.8 ps).
+  on signal nets (``_24021_/A2`` 363.8 ps).
 
 Passed in those 12 minutes: lock, size, design, structure, placement,
 crossings, grid, bench, parasitics, corners, coverage, macros, constrained,
@@ -261,6 +261,32 @@ DRC, 364 of 1,820 windows  M9.W.5 (pending then)           clean (2,967 s)
 verdict                    SIGNOFF FAIL                    SIGNOFF FAIL, 26 checks pass
 ========================== =============================== ===============================
 
+Excerpt of the sign-off log (``build/signoff_eco_full.log``, failing items
+cut after the figure; the pending notes are left out):
+
+::
+
+    FAIL  slack        37 of 42 items passed
+      fail setup/func/SS: -0.022659 ns, band6_valid to
+           u_column3.u_stream0.u_fifo.push_ready$_SDFF_PN0_/D; 6 of 11563 endpoints miss
+      fail hold/func/FF: -0.001742 ns, u_band0/scan_out[1] to scan_lockup_1_1/D; 1 of 11552
+      fail hold/shift/FF: -0.017904 ns, u_ring_west.pass_frame[20]$_DFFE_PP_/QN to
+           u_ring_west.cfg_out_data[4]$_SDFF_PN0_/D; 7 of 11570
+      fail output_hold/func/SS: -0.001051 ns, u_lane0.g_bit[37].u_flop/QN to lane0_data[37]; 5 of 273
+      fail output_hold/shift/FF: -0.000281 ns, the same bit; 1 of 293
+    OPEN  clocks       11 of 13 items passed
+      fail port_skew/func/SS/core_clk: 0.051633 ns (at most 0.0465),
+           u_lane0.g_bit[37].u_flop/CLK at 0.4476, mean 0.4992; 36 of 1328 port registers over
+      fail port_skew/func/FF/core_clk: 0.050898 ns; 96 of 1328 over
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 14 pins over; worst clk_region_buf1_east/A 0.3829 ns,
+           _24021_/A2 0.3612 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed, 925 s
+    PASS  lvs          7 of 7 items passed, 1056 s
+    PASS  drc          3 of 3 items passed, 2967 s
+    SIGNOFF FAIL loquat_duc (not signed off): 26 passed; failed: slack;
+      open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 What is left, and why:
 
 * Setup on the band inputs (-22.7 ps, ``band6_valid`` to
@@ -276,8 +302,10 @@ What is left, and why:
 * Hold in shift (-17.9 ps at FF, ring bridge flops): the ECO repairs hold in
   func only.
 * Slew: the four far sinks of ``clk_tap1`` and ``clk_tap3`` (about 500 um of
-  M4 and M5 each), and ten signal nets at SS that the ECO rerouted
-  (``_24021_/A2``, 361.2 ps), over 320 ps.
+  M4 and M5 each), and ten sinks of two signal nets at SS: five on
+  ``net7672``, which the ECO's repair gave a new driver (``wire7664``; up to
+  363.8 ps, ``_24021_/A2`` 361.2 ps in sign-off), and five at 321 ps on
+  ``net4046``, whose pins and route the DEFs show unchanged from top-19.
 * Port registers and flat skew: the lane flops, which no edit may touch, are
   the early end (447.6 ps at SS against a mean of 499.2 ps).
 * Lane hold at SS (-1.1 ps, lane 0 bit 37): the bits' setup and hold slack
