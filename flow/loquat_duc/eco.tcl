@@ -88,6 +88,8 @@ if {![info exists ::env(ECO_CLOCK_DIR)]} {
     set ::env(ECO_CLOCK_DIR) $::env(REPORTS_DIR)/eco_clock
 }
 ::eco_hook eco_clock.tcl
+# Targeted edits of a later round (eco_fix.tcl)
+::eco_hook eco_fix.tcl
 # The nets that the clock edits change have no parasitics until they
 # are routed, and the repairs see them without wire. Those edits keep to the
 # short lower nets of the tree (eco_clock_plan.py), and the hold margin
@@ -166,11 +168,15 @@ log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
 log_cmd repair_timing -setup -setup_margin $::env(LOQUAT_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
 set instances_added [expr {[llength [$block getInsts]] - $instances_before}]
-puts "eco: $instances_added cells added by the clock trim, the lane buffers and the repairs"
+puts "eco: $instances_added cells added by the clock trim, the targeted edits and the repairs"
 ::eco_report repaired_nolane
 unset_path_exceptions -to [get_ports {lane*_data[*]}]
 log_cmd read_sdc $::env(SDC_FILE)
 ::eco_step repair
+# A trial stops here, before placement and routing, and writes nothing.
+if {[env_var_equals LOQUAT_ECO_TRIAL 1]} {
+    exit
+}
 
 # Placement
 # Cells that kept their master and place are locked, so that the legalizer

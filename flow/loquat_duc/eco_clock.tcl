@@ -101,8 +101,15 @@ set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::eco_clock_count 0
 
+# A later round names its cells apart from those of the rounds before it.
+if {[info exists ::env(ECO_CLOCK_PREFIX)]} {
+    set ::eco_clock_prefix $::env(ECO_CLOCK_PREFIX)
+} else {
+    set ::eco_clock_prefix clk_eco
+}
+
 proc ::eco_clock_cell {master location} {
-    set name clk_eco[incr ::eco_clock_count]
+    set name $::eco_clock_prefix[incr ::eco_clock_count]
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED

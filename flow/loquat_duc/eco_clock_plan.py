@@ -17,11 +17,24 @@ BAND_INSERTION = float(os.environ.get("BAND_CLOCK_INSERTION", "224"))
 READ_ADVANCE = float(os.environ.get("READ_REGISTER_ADVANCE", "60"))
 
 # A group counts as on time within this of the target.
-TOLERANCE = 12.0
+TOLERANCE = float(os.environ.get("ECO_CLOCK_TOLERANCE", "12"))
 
 # Trunk cells: nothing is lifted onto their nets, and they are never padded.
 TRUNK_PREFIXES = ("clk_root_buf", "clk_trunk_buf", "clk_leg_buf", "clk_tap_buf")
 FIXED_NETS = ("clk_lane",)
+
+# Lane trim (ECO_CLOCK_LANES=1): the lane groups are balanced like the
+# registers, by pads, removals and lifts above their lane buffer only. The
+# lane net itself, with its flops and the forwarded-clock chain, is never
+# edited, so data and forwarded clock move together and the lane window,
+# which is taken after their common point, stays as it is.
+TRIM_LANES = os.environ.get("ECO_CLOCK_LANES", "0") == "1"
+# Names of the pads that a trim may take out again (BUFx2 only).
+REMOVABLE_PREFIXES = tuple(os.environ.get("ECO_CLOCK_REMOVABLE", "clk_pad").split())
+# Kinds of group that the trim may move (ECO_CLOCK_KINDS, default all). With
+# a subset the others stay as they are, nothing above them is edited, and the
+# target is the registers' mean arrival instead of one chosen by cost.
+KINDS = tuple(os.environ.get("ECO_CLOCK_KINDS", "reg read band lane").split())
 
 
 class Node:
@@ -42,7 +55,11 @@ class Node:
         return self.out_arr - self.in_arr
 
     def removable(self):
-        return self.name.startswith("clk_pad") and self.master.startswith("BUFx2_")
+        return self.name.startswith(REMOVABLE_PREFIXES) and self.master.startswith("BUFx2_")
+
+    def on_fixed_net(self):
+        # The forwarded-clock chain hangs on the lane net.
+        return self.in_net.startswith(FIXED_NETS)
 
     def trunk(self):
         return self.name.startswith(TRUNK_PREFIXES)
@@ -61,7 +78,8 @@ class Group:
         self.count = int(row["count"])
         self.mean = float(row["mean"])
         self.driver = None
-        self.fixed = self.kind == "lane" or self.net.startswith(FIXED_NETS)
+        self.fixed = (not TRIM_LANES and (self.kind == "lane" or self.net.startswith(FIXED_NETS))) \
+            or self.kind not in KINDS
 
     def target(self, top):
         if self.kind == "band":
@@ -101,7 +119,7 @@ def plan(groups, roots, top, step):
     arrival = {group: group.mean for group in groups}
     lateness = lambda group: arrival[group] - group.target(top)
     edits = []
-    fixed = lambda node: any(group.fixed for group in subtree_groups(node))
+    fixed = lambda node: node.on_fixed_net() or any(group.fixed for group in subtree_groups(node))
 
     def can_remove(pad):
         return pad.removable() and not fixed(pad) and pad.parent is not None and not pad.parent.holds_net()
@@ -200,19 +218,22 @@ def plan(groups, roots, top, step):
     for root in roots:
         pad_pass(root)
 
-    # Leaf trim: groups still half a step early
+    # Leaf trim: groups still half a step early, and more than the tolerance
     for group in groups:
-        if group.fixed:
+        if group.fixed or -lateness(group) <= TOLERANCE:
             continue
         count = int(round(-lateness(group) / step))
         if count <= 0:
             continue
         driver = group.driver
         pure = not driver.children and len(driver.groups) == 1
-        if driver.trunk() or (driver.parent is not None and driver.parent.holds_net() and pure) \
+        lane = group.kind == "lane"
+        if driver.trunk() or (driver.parent is not None and driver.parent.holds_net() and (pure or lane)) \
                 or (driver.holds_net() and not pure):
             continue
-        if pure:
+        if pure or lane:
+            # A lane buffer also drives the forwarded-clock chain, which must
+            # follow its flops: the pads go ahead of the buffer, never a split.
             edits.append(f"pad {driver.name} {count}")
         else:
             edits.append(f"split {group.net} {count}")
@@ -227,8 +248,12 @@ def main():
     step = statistics.median(pads) if pads else 22.0
 
     band = [group.mean + BAND_INSERTION for group in groups if group.kind == "band"]
+    tops = range(int(min(band)) - 10, int(max(band)) + 30, 2)
+    if set(KINDS) != {"reg", "read", "band", "lane"}:
+        registers = [group for group in groups if group.kind == "reg"]
+        tops = [round(sum(g.mean * g.count for g in registers) / sum(g.count for g in registers), 1)]
     best = None
-    for top in range(int(min(band)) - 10, int(max(band)) + 30, 2):
+    for top in tops:
         _, trial_groups, trial_roots = load(nodes_csv, groups_csv)
         edits, arrival = plan(trial_groups, trial_roots, float(top), step)
         late = sum(g.count for g in trial_groups if not g.fixed and arrival[g] - g.target(top) > TOLERANCE)
@@ -240,7 +265,7 @@ def main():
     with open(plan_txt, "w") as out:
         out.write("\n".join(edits) + "\n")
     with open(report_txt, "w") as out:
-        out.write(f"target {top} ps, step {step:.1f} ps, {len(edits)} edits, {added} pads, {late} sinks still late\n")
+        out.write(f"kinds {' '.join(KINDS)}, target {top} ps, step {step:.1f} ps, {len(edits)} edits, {added} pads, {late} sinks still late\n")
         for kind in ("reg", "read", "band", "lane"):
             members = [g for g in trial_groups if g.kind == kind]
             if not members:
