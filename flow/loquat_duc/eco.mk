@@ -51,59 +51,90 @@ loquat_duc-eco: loquat_duc-eco-lane
 		ADDITIONAL_GDS=$(TOP_BAND_VIEWS)/6_final.gds \
 		RUN_SCRIPT=$(TOP_ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds
 
-# Second round on the first round's routed result
-#
-# The clock trim runs again on the first round's extracted parasitics, now
-# with the lane groups, whose pads go ahead of the lane buffer so that data
-# and forwarded clock move together. Its cells take their own prefix, and the
-# first round's pads may be taken out. eco_fix.tcl then adds the delay cells
-# of eco_edits.txt and takes hold buffers off setup-failing paths where hold
-# allows, before the same repairs, route and extraction. The first round
-# already split the M9 straps.
-TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/loquat_duc/eco2
-# A copy of a finished first round can be taken through this one alone with
-# TOP_ECO2_AFTER set empty.
-TOP_ECO2_AFTER ?= loquat_duc-eco
-TOP_ECO2_IN = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
-	$(TOP_ECO_DIR)/eco.tcl $(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_clock_plan.py \
-	$(TOP_ECO_DIR)/eco_fix.tcl $(TOP_ECO_DIR)/eco_edits.txt $(TOP_ECO_DIR)/final_pre.tcl \
-	$(TOP_ECO_DIR)/eco_access.txt \
-	$(TOP_BACKEND) $(TOP_BAND_VIEW_FILES) $(TOP_BAND_VIEWS)/6_final.gds $(TOP_ROOT)/constraints/loquat_duc.sdc
-TOP_ECO2_OUT = $(addprefix $(TOP_ECO2_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
+# Later rounds
+# Each later round runs eco.tcl again on the routed result of the round
+# before it, with hooks, edits and settings of its own, and writes the
+# flow variant of its name. A copy of a finished earlier round can be taken
+# through a round alone with TOP_<round>_AFTER set empty.
+TOP_ECO_ROUND_SCRIPTS = $(TOP_ECO_DIR)/eco.tcl $(TOP_ECO_DIR)/eco_clock.tcl \
+	$(TOP_ECO_DIR)/eco_clock_plan.py $(TOP_ECO_DIR)/eco_fix.tcl $(TOP_ECO_DIR)/final_pre.tcl \
+	$(TOP_ECO_DIR)/eco_access.txt
+
+# eco_round(NAME,FROM): the stage rule of round NAME on round FROM's result,
+# with the settings ECO_SETTINGS_NAME and the inputs ECO_INPUTS_NAME
+define eco_round
+TOP_$(1)_AFTER ?= loquat_duc-$(2)
+TOP_$(1)_RESULTS = $$(TOP_WORK)/results/asap7/loquat_duc/$(1)
+TOP_$(1)_IN = $$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.odb \
+	$$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.spef $$(TOP_ECO_ROUND_SCRIPTS) $$(ECO_INPUTS_$(1)) \
+	$$(TOP_BACKEND) $$(TOP_BAND_VIEW_FILES) $$(TOP_BAND_VIEWS)/6_final.gds $$(TOP_ROOT)/constraints/loquat_duc.sdc
+TOP_$(1)_OUT = $$(addprefix $$(TOP_$(1)_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
 	6_final.spef 6_final.v 6_final.def 6_final.gds)
-# Hold margin (ps) of the second round's repairs and of its hold buffer
-# removal.
-ECO2_HOLD_MARGIN = 10
-# Setup margin (ps) of the second round's repair at SS. The partition's
-# timing view reads the boundary paths up to 16 ps better than the flat
-# check (make checks), so the margin covers that as well.
-ECO2_SETUP_MARGIN = 20
-# The second trim moves the lanes, registers and SRAM read registers that
-# lie more than the tolerance (ps) off the registers' mean arrival at SS. The
-# partition pins stay, and so does every group within the tolerance, whose
-# nets keep their extracted parasitics.
-ECO2_CLOCK_KINDS = reg read lane
-ECO2_CLOCK_TOLERANCE = 20
-ECO2_SETTINGS = FLOW_VARIANT=eco2 LOQUAT_ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
-	LOQUAT_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef LOQUAT_ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
-	LOQUAT_ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) LOQUAT_ECO_ACCESS=$(TOP_ECO_DIR)/eco_access.txt \
-	'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_fix.tcl' \
-	ECO_CLOCK_LANES=1 'ECO_CLOCK_KINDS=$(ECO2_CLOCK_KINDS)' ECO_CLOCK_TOLERANCE=$(ECO2_CLOCK_TOLERANCE) \
-	'ECO_CLOCK_REMOVABLE=clk_pad clk_eco' ECO_CLOCK_PREFIX=clk_eco2_ \
-	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco_edits.txt LOQUAT_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
-	ADDITIONAL_GDS=$(TOP_BAND_VIEWS)/6_final.gds RUN_SCRIPT=$(TOP_ECO_DIR)/eco.tcl
+ECO_BASE_$(1) = FLOW_VARIANT=$(1) LOQUAT_ECO_ODB=$$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.odb \
+	LOQUAT_ECO_SPEF=$$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.spef \
+	LOQUAT_ECO_ACCESS=$$(TOP_ECO_DIR)/eco_access.txt ADDITIONAL_GDS=$$(TOP_BAND_VIEWS)/6_final.gds \
+	RUN_SCRIPT=$$(TOP_ECO_DIR)/eco.tcl LOQUAT_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R
 
-.PHONY: loquat_duc-eco2 loquat_duc-eco2-trial
-
-loquat_duc-eco2: $(TOP_ECO2_AFTER)
-	$(TOP_STAGE) $(TOP_STAMPS)/eco2 "$(TOP_ECO2_IN)" "$(TOP_ECO2_OUT)" \
-		$(TOP_ORFS) $(ECO2_SETTINGS) RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds
+.PHONY: loquat_duc-$(1) loquat_duc-$(1)-trial
+loquat_duc-$(1): $$(TOP_$(1)_AFTER)
+	$$(TOP_STAGE) $$(TOP_STAMPS)/$(1) "$$(TOP_$(1)_IN)" "$$(TOP_$(1)_OUT)" \
+		$$(TOP_ORFS) $$(ECO_BASE_$(1)) $$(ECO_SETTINGS_$(1)) RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds
 
 # The round up to its repairs, in a folder of its own, to judge a change
 # before the route (not part of the build).
-ECO2_TRIAL_WORK ?= $(TOP_ROOT)/build/eco2_trial
-loquat_duc-eco2-trial:
-	mkdir -p $(ECO2_TRIAL_WORK)
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/loquat_duc/config.mk \
-		WORK_HOME=$(ECO2_TRIAL_WORK) DUC_BAND_VIEWS=$(TOP_BAND_VIEWS) NUM_CORES=$(TOP_THREADS) \
-		DONT_USE_CELLS='$(TOP_DONT_USE)' $(ECO2_SETTINGS) LOQUAT_ECO_TRIAL=1 RUN_LOG_NAME_STEM=6_0_eco_trial run
+loquat_duc-$(1)-trial:
+	mkdir -p $$(TOP_ROOT)/build/$(1)_trial
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(TOP_ROOT)/flow/loquat_duc/config.mk \
+		WORK_HOME=$$(TOP_ROOT)/build/$(1)_trial DUC_BAND_VIEWS=$$(TOP_BAND_VIEWS) NUM_CORES=$$(TOP_THREADS) \
+		DONT_USE_CELLS='$$(TOP_DONT_USE)' $$(ECO_BASE_$(1)) $$(ECO_SETTINGS_$(1)) LOQUAT_ECO_TRIAL=1 \
+		RUN_LOG_NAME_STEM=6_0_eco_trial run
+endef
+
+# Round 2 on round 1 (top-19 eco2, runs/top_eco2.rst)
+# The clock trim runs again on the first round's extracted parasitics, now
+# with the lane groups, whose pads go ahead of the lane buffer so that data
+# and forwarded clock move together. Its cells take their own prefix, and the
+# first round's pads may be taken out. eco_fix.tcl then applies
+# eco2_edits.txt and takes hold buffers off setup-failing paths where hold
+# allows, before the same repairs, route and extraction. The first round
+# already split the M9 straps.
+#
+# Hold margin (ps) of the repairs and of the hold buffer removal, and setup
+# margin (ps) at SS. The partition's timing view reads the boundary paths up
+# to 16 ps better than the flat check (make checks), so the setup margin
+# covers that as well. The trim moves the lanes, registers and SRAM read
+# registers that lie more than the tolerance (ps) off the registers' mean
+# arrival at SS. The partition pins stay, and so does every group within the
+# tolerance, whose nets keep their extracted parasitics.
+ECO_INPUTS_eco2 = $(TOP_ECO_DIR)/eco2_edits.txt
+ECO_SETTINGS_eco2 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
+	'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_fix.tcl' \
+	ECO_CLOCK_LANES=1 'ECO_CLOCK_KINDS=reg read lane' ECO_CLOCK_TOLERANCE=20 \
+	'ECO_CLOCK_REMOVABLE=clk_pad clk_eco' ECO_CLOCK_PREFIX=clk_eco2_ \
+	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco2_edits.txt
+$(eval $(call eco_round,eco2,eco))
+
+# Round 3 on round 2 (top-19 eco3)
+# The tap nets clk_tap1 and clk_tap3 are routed again on M6 and M7, whose
+# wire has about 60% of M4's and M5's resistance, with pads ahead of their
+# tap buffers for the delay that the shorter RC takes out (eco3_edits.txt).
+# The session cannot time the rerouted nets, so the repairs and the trim
+# wait for round 4, which reads this round's extracted result.
+ECO_INPUTS_eco3 = $(TOP_ECO_DIR)/eco3_edits.txt
+ECO_SETTINGS_eco3 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
+	LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_fix.tcl LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco3_edits.txt \
+	LOQUAT_ECO_REPAIR=0 LOQUAT_ECO_CLOCK_LAYERS=M6-M7
+$(eval $(call eco_round,eco3,eco2))
+
+# Round 4 on round 3 (top-19 eco4)
+# Round 2's trim, hold buffer removal and repairs on round 3's extracted
+# result, which moved the two tap subtrees. The tolerance is 12 ps, as in the
+# first round, so that the registers and read registers close up for the
+# flat skew.
+ECO_INPUTS_eco4 = $(TOP_ECO_DIR)/eco4_edits.txt
+ECO_SETTINGS_eco4 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
+	'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_fix.tcl' \
+	ECO_CLOCK_LANES=1 'ECO_CLOCK_KINDS=reg read lane' ECO_CLOCK_TOLERANCE=12 \
+	'ECO_CLOCK_REMOVABLE=clk_pad clk_eco' ECO_CLOCK_PREFIX=clk_eco4_ \
+	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco4_edits.txt
+$(eval $(call eco_round,eco4,eco3))

@@ -76,6 +76,12 @@ foreach net [$block getNets] {
 }
 set instances_before [llength [$block getInsts]]
 
+# A round may hold the clock nets that it routes to a layer range of its own
+# (LOQUAT_ECO_CLOCK_LAYERS); the signal nets keep the platform's.
+if {[env_var_exists_and_non_empty LOQUAT_ECO_CLOCK_LAYERS]} {
+    log_cmd set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(LOQUAT_ECO_CLOCK_LAYERS)
+}
 log_cmd global_route -start_incremental
 
 # Clock retrim
@@ -157,16 +163,23 @@ proc ::eco_pin_slew {pin} {
 # repairs, because the lane pins also carry its multicycle paths.
 set_false_path -to [get_ports {lane*_data[*]}]
 ::eco_report before_nolane
-repair_design_helper
-::eco_slew_resize
-# Hold, then setup, then hold again. After the first hold pass the band
-# inputs were 20 to 34 ps short at SS in a trial on top-19, behind hold
-# buffers on their shared nets (runs/top_eco.rst). The setup pass resizes
-# them, and the second hold pass, which keeps every load's setup slack, puts
-# what hold still needs on the short branches.
-log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
-log_cmd repair_timing -setup -setup_margin $::env(LOQUAT_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
+# A round whose edits the session cannot time (LOQUAT_ECO_REPAIR=0, nets
+# rerouted on other layers) leaves the repairs to the next round, which reads
+# its extracted result.
+if {[env_var_equals LOQUAT_ECO_REPAIR 0]} {
+    puts "eco: repairs left to the next round"
+} else {
+    repair_design_helper
+    ::eco_slew_resize
+    # Hold, then setup, then hold again. After the first hold pass the band
+    # inputs were 20 to 34 ps short at SS in a trial on top-19, behind hold
+    # buffers on their shared nets (runs/top_eco.rst). The setup pass resizes
+    # them, and the second hold pass, which keeps every load's setup slack,
+    # puts what hold still needs on the short branches.
+    log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
+    log_cmd repair_timing -setup -setup_margin $::env(LOQUAT_ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+    log_cmd repair_timing -hold -hold_margin $::env(LOQUAT_ECO_HOLD_MARGIN) -verbose
+}
 set instances_added [expr {[llength [$block getInsts]] - $instances_before}]
 puts "eco: $instances_added cells added by the clock trim, the targeted edits and the repairs"
 ::eco_report repaired_nolane

@@ -2,12 +2,20 @@
 #
 # Two kinds of edit, each judged on the extracted parasitics of the round
 # before:
-# - the edits that eco_edits.txt lists with a reason: delay cells for hold
-#   misses that the round's own session cannot see (scan shift needs its
-#   own constraints) or that the partition's timing view hides (the flat
-#   check of make checks reads them), and resized cells;
+# - the edits that the round's list (LOQUAT_ECO_EDITS) gives with a reason,
+#   one a line:
+#     delay PIN COUNT     COUNT BUFx2 cells in series ahead of PIN, for hold
+#                         misses that the round's own session cannot see
+#                         (scan shift needs its own constraints) or that the
+#                         partition's timing view hides (the flat check of
+#                         make checks reads them)
+#     resize CELL MASTER  CELL takes MASTER
+#     pad CELL COUNT      COUNT clock pads ahead of CELL's input A
+#     reroute NET         NET routed again, on the round's clock layers if
+#                         it is a clock net (LOQUAT_ECO_CLOCK_LAYERS)
 # - hold buffers that sit on a setup-failing path are taken out again where
-#   every path through them keeps the hold margin without them.
+#   every path through them keeps the hold margin without them (not in a
+#   round that leaves the repairs to the next, LOQUAT_ECO_REPAIR=0).
 
 namespace eval ::eco_fix {
     variable count 0
@@ -79,6 +87,64 @@ proc ::eco_fix::resize {name master_name} {
     puts "eco: $name $old -> $master_name"
 }
 
+# Clock pads ahead of a cell's clock input
+proc ::eco_fix::pad {name count} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 974 "eco_fix: no cell $name"
+    }
+    if {![string is integer -strict $count] || $count < 1} {
+        utl::error FLW 972 "eco_fix: no pad count for $name"
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 977 "eco_fix: $name has no connected input A"
+    }
+    set net [$iterm getNet]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set pad_name [::eco_fix::name]
+        set pad [odb::dbInst_create $block $master $pad_name]
+        $pad setLocation {*}[$inst getLocation]
+        $pad setPlacementStatus PLACED
+        [$pad findITerm A] connect $net
+        set net [odb::dbNet_create $block ${pad_name}_net]
+        $net setSigType CLOCK
+        [$pad findITerm Y] connect $net
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "eco: $count pads ahead of $name"
+}
+
+# A net routed again. The incremental global route takes up new nets only,
+# not a routed net whose wire is gone, so the net's pins move to a new net,
+# which takes the old one's name and type once the old one is gone. The
+# route then holds a clock net to the round's clock layers.
+proc ::eco_fix::reroute {name} {
+    set block [ord::get_db_block]
+    set old [$block findNet $name]
+    if {$old eq "NULL" || [$old getWire] eq "NULL"} {
+        utl::error FLW 978 "eco_fix: no routed net $name"
+    }
+    set type [$old getSigType]
+    set new [odb::dbNet_create $block ${name}_eco_reroute]
+    $new setSigType $type
+    set iterms [$old getITerms]
+    set bterms [$old getBTerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new
+    }
+    foreach bterm $bterms {
+        $bterm connect $new
+    }
+    odb::dbNet_destroy $old
+    $new rename $name
+    puts "eco: $name ($type, [llength $iterms] pins) to be routed again"
+}
+
 proc ::eco_fix::edits {file delay_master_name} {
     set delay_master [[ord::get_db] findMaster $delay_master_name]
     if {$delay_master eq "NULL"} {
@@ -102,6 +168,12 @@ proc ::eco_fix::edits {file delay_master_name} {
             }
             resize {
                 ::eco_fix::resize $object $value
+            }
+            pad {
+                ::eco_fix::pad $object $value
+            }
+            reroute {
+                ::eco_fix::reroute $object
             }
             default {
                 utl::error FLW 976 "eco_fix: unknown edit '$line'"
@@ -195,4 +267,8 @@ proc ::eco_fix::hold_buffers {margin} {
 }
 
 ::eco_fix::edits $::env(LOQUAT_ECO_EDITS) $::env(LOQUAT_ECO_DELAY_CELL)
-::eco_fix::hold_buffers $::env(LOQUAT_ECO_HOLD_MARGIN)
+if {[env_var_equals LOQUAT_ECO_REPAIR 0]} {
+    puts "eco: hold buffers left to the next round"
+} else {
+    ::eco_fix::hold_buffers $::env(LOQUAT_ECO_HOLD_MARGIN)
+}
