@@ -57,8 +57,10 @@ loquat_duc-eco: loquat_duc-eco-lane
 # flow variant of its name. A copy of a finished earlier round can be taken
 # through a round alone with TOP_<round>_AFTER set empty.
 TOP_ECO_ROUND_SCRIPTS = $(TOP_ECO_DIR)/eco.tcl $(TOP_ECO_DIR)/eco_clock.tcl \
-	$(TOP_ECO_DIR)/eco_clock_plan.py $(TOP_ECO_DIR)/eco_fix.tcl $(TOP_ECO_DIR)/final_pre.tcl \
-	$(TOP_ECO_DIR)/eco_access.txt
+	$(TOP_ECO_DIR)/eco_clock_plan.py $(TOP_ECO_DIR)/eco_fix.tcl $(TOP_ECO_DIR)/final_pre.tcl
+# A later round's route runs again from fresh guides for the nets of its
+# violations, up to this many times (eco.tcl).
+ECO_ROUND_CLEANUPS = 2
 
 # eco_round(NAME,FROM): the stage rule of round NAME on round FROM's result,
 # with the settings ECO_SETTINGS_NAME and the inputs ECO_INPUTS_NAME
@@ -67,13 +69,15 @@ TOP_$(1)_AFTER ?= loquat_duc-$(2)
 TOP_$(1)_RESULTS = $$(TOP_WORK)/results/asap7/loquat_duc/$(1)
 TOP_$(1)_IN = $$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.odb \
 	$$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.spef $$(TOP_ECO_ROUND_SCRIPTS) $$(ECO_INPUTS_$(1)) \
+	$$(ECO_ACCESS_$(1)) \
 	$$(TOP_BACKEND) $$(TOP_BAND_VIEW_FILES) $$(TOP_BAND_VIEWS)/6_final.gds $$(TOP_ROOT)/constraints/loquat_duc.sdc
 TOP_$(1)_OUT = $$(addprefix $$(TOP_$(1)_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
 	6_final.spef 6_final.v 6_final.def 6_final.gds)
 ECO_BASE_$(1) = FLOW_VARIANT=$(1) LOQUAT_ECO_ODB=$$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.odb \
 	LOQUAT_ECO_SPEF=$$(TOP_WORK)/results/asap7/loquat_duc/$(2)/6_final.spef \
-	LOQUAT_ECO_ACCESS=$$(TOP_ECO_DIR)/eco_access.txt ADDITIONAL_GDS=$$(TOP_BAND_VIEWS)/6_final.gds \
-	RUN_SCRIPT=$$(TOP_ECO_DIR)/eco.tcl LOQUAT_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R
+	LOQUAT_ECO_ACCESS=$$(ECO_ACCESS_$(1)) ADDITIONAL_GDS=$$(TOP_BAND_VIEWS)/6_final.gds \
+	RUN_SCRIPT=$$(TOP_ECO_DIR)/eco.tcl LOQUAT_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+	LOQUAT_ECO_CLEANUPS=$$(ECO_ROUND_CLEANUPS)
 
 .PHONY: loquat_duc-$(1) loquat_duc-$(1)-trial
 loquat_duc-$(1): $$(TOP_$(1)_AFTER)
@@ -107,6 +111,7 @@ endef
 # arrival at SS. The partition pins stay, and so does every group within the
 # tolerance, whose nets keep their extracted parasitics.
 ECO_INPUTS_eco2 = $(TOP_ECO_DIR)/eco2_edits.txt
+ECO_ACCESS_eco2 = $(TOP_ECO_DIR)/eco2_access.txt
 ECO_SETTINGS_eco2 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_fix.tcl' \
 	ECO_CLOCK_LANES=1 'ECO_CLOCK_KINDS=reg read lane' ECO_CLOCK_TOLERANCE=20 \
@@ -121,6 +126,7 @@ $(eval $(call eco_round,eco2,eco))
 # The session cannot time the rerouted nets, so the repairs and the trim
 # wait for round 4, which reads this round's extracted result.
 ECO_INPUTS_eco3 = $(TOP_ECO_DIR)/eco3_edits.txt
+ECO_ACCESS_eco3 = $(TOP_ECO_DIR)/eco2_access.txt
 ECO_SETTINGS_eco3 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_fix.tcl LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco3_edits.txt \
 	LOQUAT_ECO_REPAIR=0 LOQUAT_ECO_CLOCK_LAYERS=M6-M7
@@ -132,6 +138,7 @@ $(eval $(call eco_round,eco3,eco2))
 # first round, so that the registers and read registers close up for the
 # flat skew.
 ECO_INPUTS_eco4 = $(TOP_ECO_DIR)/eco4_edits.txt
+ECO_ACCESS_eco4 = $(TOP_ECO_DIR)/eco2_access.txt
 ECO_SETTINGS_eco4 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_fix.tcl' \
 	ECO_CLOCK_LANES=1 'ECO_CLOCK_KINDS=reg read lane' ECO_CLOCK_TOLERANCE=12 \

@@ -32,6 +32,27 @@ proc ::eco_report {label} {
         capacitance violations [sta::max_capacitance_violation_count]"
 }
 
+# A net routed again from fresh guides. The incremental global route takes
+# up new nets only, not a routed net whose wire is gone, so the net's pins
+# move to a new net, which takes the old one's name and type once the old
+# one, with its wire and guides, is gone.
+proc ::eco_reroute_net {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set new [odb::dbNet_create $block ${name}_eco_reroute]
+    $new setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $new
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm connect $new
+    }
+    odb::dbNet_destroy $net
+    $new rename $name
+    return $new
+}
+
 # Load
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -347,6 +368,41 @@ set stream [open $drc_report]
 set violations [regexp -all {violation type:} [read $stream]]
 close $stream
 puts "eco: $violations DRC violations after the detailed route"
+
+# Cleanup routes
+# The second round's route stalled at 194 violations for 60 passes, 181 of
+# them between a rerouted net and a net that kept its wire (runs/top_eco2.rst).
+# A net that kept its wire keeps its guides from the round that last routed
+# it, and the router does not move it off them. Every net that a violation
+# names is therefore given fresh guides (::eco_reroute_net) and the detailed
+# route runs again, at most LOQUAT_ECO_CLEANUPS times (default 0).
+set cleanups 0
+set cleanups_allowed [expr {[info exists ::env(LOQUAT_ECO_CLEANUPS)] ? $::env(LOQUAT_ECO_CLEANUPS) : 0}]
+while {$violations > 0 && $cleanups < $cleanups_allowed} {
+    incr cleanups
+    set stream [open $drc_report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    log_cmd global_route -start_incremental
+    set rerouted 0
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        ::eco_reroute_net $net
+        incr rerouted
+    }
+    log_cmd global_route -end_incremental
+    puts "eco: cleanup $cleanups, $rerouted nets routed again with fresh guides"
+    set drc_report $::env(REPORTS_DIR)/6_eco_drc_cleanup$cleanups.rpt
+    set route_args [lreplace $route_args 1 1 $drc_report]
+    tee -file $::env(LOG_DIR)/6_eco_drt_cleanup$cleanups.log [list detailed_route {*}$route_args]
+    set stream [open $drc_report]
+    set violations [regexp -all {violation type:} [read $stream]]
+    close $stream
+    puts "eco: $violations DRC violations after cleanup $cleanups"
+}
 if {$violations > 0} {
     log_cmd write_db $::env(RESULTS_DIR)/6_eco_unclean.odb
     error "eco: $violations DRC violations left, see $drc_report and 6_eco_unclean.odb"

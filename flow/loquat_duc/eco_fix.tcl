@@ -118,31 +118,15 @@ proc ::eco_fix::pad {name count} {
     puts "eco: $count pads ahead of $name"
 }
 
-# A net routed again. The incremental global route takes up new nets only,
-# not a routed net whose wire is gone, so the net's pins move to a new net,
-# which takes the old one's name and type once the old one is gone. The
+# A net routed again from fresh guides (::eco_reroute_net of eco.tcl). The
 # route then holds a clock net to the round's clock layers.
 proc ::eco_fix::reroute {name} {
-    set block [ord::get_db_block]
-    set old [$block findNet $name]
-    if {$old eq "NULL" || [$old getWire] eq "NULL"} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
         utl::error FLW 978 "eco_fix: no routed net $name"
     }
-    set type [$old getSigType]
-    set new [odb::dbNet_create $block ${name}_eco_reroute]
-    $new setSigType $type
-    set iterms [$old getITerms]
-    set bterms [$old getBTerms]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $new
-    }
-    foreach bterm $bterms {
-        $bterm connect $new
-    }
-    odb::dbNet_destroy $old
-    $new rename $name
-    puts "eco: $name ($type, [llength $iterms] pins) to be routed again"
+    set net [::eco_reroute_net $net]
+    puts "eco: $name ([$net getSigType], [llength [$net getITerms]] pins) to be routed again"
 }
 
 proc ::eco_fix::edits {file delay_master_name} {
