@@ -118,7 +118,9 @@ runs in `make signoff`, not in CI.
 | `make duc_band-abstract` | partition routed, GDS, LEF and Liberty per corner |
 | `make loquat_duc-place` | top through placement, after the partition's views |
 | `make loquat_duc-final` | top routed, GDS, netlist and SPEF (about 3.5 hours on 14 threads) |
-| `make loquat_duc-eco` | ECO stage on the routed top: clock retrim, lane pin buffers, hold and slew repair, M9 straps split; final views in the eco variant; its first run did not finish, the detailed route's first three passes alone took 35 to 40 minutes each on 14 threads (runs/top_eco.rst) |
+| `make loquat_duc-eco` | first ECO round on the routed top: clock retrim, slew, hold and setup repair, M9 straps split; final views in the eco variant (runs/top_eco.rst) |
+| `make loquat_duc-eco2` | second ECO round on the first's result: trim of lanes, registers and read registers, listed delay cells and resizes (flow/loquat_duc/eco2_edits.txt), hold buffers off setup-failing paths, repairs; views in the eco2 variant (runs/top_eco2.rst) |
+| `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
 | `make lane-skew-table LANE_SKEW_RUN=<run>` | per-bit lane skew at SS and FF in doc/lane_skew.csv |
 | `make handoff` | hand-off views of both levels in build/handoff (`HANDOFF_OUT`), see doc/integration.rst |
