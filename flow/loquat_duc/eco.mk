@@ -119,29 +119,44 @@ ECO_SETTINGS_eco2 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco2_edits.txt
 $(eval $(call eco_round,eco2,eco))
 
-# Round 3 on round 2 (top-19 eco3)
-# The tap nets clk_tap1 and clk_tap3 are routed again on M6 and M7, whose
-# wire has about 60% of M4's and M5's resistance, with pads ahead of their
-# tap buffers for the delay that the shorter RC takes out (eco3_edits.txt).
-# The session cannot time the rerouted nets, so the repairs and the trim
-# wait for round 4, which reads this round's extracted result.
+# Round 3 on round 2 (top-19 eco3, runs/top_eco2.rst)
+# Round 2's settings with the edits of eco3_edits.txt: lane 0's late bits
+# and forwarded clock, and the partition-to-lockup hold of the other seven
+# odd chains. The trim, hold buffer removal and repairs run again, the slew
+# upsizing now on the second round's extracted wire.
 ECO_INPUTS_eco3 = $(TOP_ECO_DIR)/eco3_edits.txt
 ECO_ACCESS_eco3 = $(TOP_ECO_DIR)/eco2_access.txt
 ECO_SETTINGS_eco3 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
-	LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_fix.tcl LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco3_edits.txt \
-	LOQUAT_ECO_REPAIR=0 LOQUAT_ECO_CLOCK_LAYERS=M6-M7
+	'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_fix.tcl' \
+	ECO_CLOCK_LANES=1 'ECO_CLOCK_KINDS=reg read lane' ECO_CLOCK_TOLERANCE=20 \
+	'ECO_CLOCK_REMOVABLE=clk_pad clk_eco' ECO_CLOCK_PREFIX=clk_eco3_ \
+	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco3_edits.txt
 $(eval $(call eco_round,eco3,eco2))
 
-# Round 4 on round 3 (top-19 eco4)
-# Round 2's trim, hold buffer removal and repairs on round 3's extracted
-# result, which moved the two tap subtrees. The tolerance is 12 ps, as in the
-# first round, so that the registers and read registers close up for the
-# flat skew.
+# Round 4 on round 3 (top-19 eco4, prepared, not run)
+# The tap nets clk_tap1 and clk_tap3 are routed again on M6 and M7, whose
+# wire has about 60% of M4's and M5's resistance, with a pad ahead of each
+# tap buffer for part of the delay that the shorter RC takes out
+# (eco4_edits.txt). The session cannot time the rerouted nets, so the
+# repairs and the trim wait for round 5, which reads this round's extracted
+# result.
 ECO_INPUTS_eco4 = $(TOP_ECO_DIR)/eco4_edits.txt
 ECO_ACCESS_eco4 = $(TOP_ECO_DIR)/eco2_access.txt
 ECO_SETTINGS_eco4 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
+	LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_fix.tcl LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco4_edits.txt \
+	LOQUAT_ECO_REPAIR=0 LOQUAT_ECO_CLOCK_LAYERS=M6-M7
+$(eval $(call eco_round,eco4,eco3))
+
+# Round 5 on round 4 (top-19 eco5, prepared, not run)
+# Round 2's trim, hold buffer removal and repairs on round 4's extracted
+# result, which moved the two tap subtrees. The tolerance is 12 ps, as in the
+# first round, so that the registers and read registers close up for the
+# flat skew.
+ECO_INPUTS_eco5 = $(TOP_ECO_DIR)/eco5_edits.txt
+ECO_ACCESS_eco5 = $(TOP_ECO_DIR)/eco2_access.txt
+ECO_SETTINGS_eco5 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	'LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_clock.tcl $(TOP_ECO_DIR)/eco_fix.tcl' \
 	ECO_CLOCK_LANES=1 'ECO_CLOCK_KINDS=reg read lane' ECO_CLOCK_TOLERANCE=12 \
-	'ECO_CLOCK_REMOVABLE=clk_pad clk_eco' ECO_CLOCK_PREFIX=clk_eco4_ \
-	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco4_edits.txt
-$(eval $(call eco_round,eco4,eco3))
+	'ECO_CLOCK_REMOVABLE=clk_pad clk_eco' ECO_CLOCK_PREFIX=clk_eco5_ \
+	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco5_edits.txt
+$(eval $(call eco_round,eco5,eco4))
