@@ -10,7 +10,8 @@ that do not exist before the clock tree; the records give the figure without
 them. For top-18 the WNS is the lane ports' at SS and the hold figure is the
 shift mode's at SS (SH); its func hold is -24.8 ps at FF. The top-19 eco
 row is the sign-off of the ECO stage's sixth attempt; its shift hold is
--17.9 ps at FF.
+-17.9 ps at FF. The top-19 eco2 row is the second round's; its worst setup
+and hold are lane 0's ports at SS, and every register path passes.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -40,6 +41,7 @@ top-19 trial B             global route -31.1     -1,088    -         0         
 top-19 (second pass)       sign-off     -30.2     -         -63.4 FF  0         -     4,905       `top_closure`_
 top-19 m9 (split straps)   sign-off drc -         -         -         -         0     -           `top_power_grid`_
 top-19 eco (ECO stage)     sign-off     -22.7     -71.3     -1.7 FF   -         0     5,135       `top_eco`_
+top-19 eco2 (ECO round 2)  sign-off     -0.9      -2.3      -0.8      -         0     5,153       `top_eco2`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
@@ -54,3 +56,4 @@ top-19 eco (ECO stage)     sign-off     -22.7     -71.3     -1.7 FF   -         
 .. _top_power_grid: top_power_grid.rst
 .. _top_closure: top_closure.rst
 .. _top_eco: top_eco.rst
+.. _top_eco2: top_eco2.rst

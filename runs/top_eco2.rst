@@ -11,13 +11,15 @@ round runs the same stage script (``eco.tcl``) on the first round's routed
 result, ``make loquat_duc-eco2`` (flow/loquat_duc/eco.mk), and sign-off,
 ``make checks``, the scan simulation and ``make handoff`` now read its result.
 
-It was run from commit 71008c4 with
-``make loquat_duc-eco2 TOP_ECO2_AFTER= TOP_THREADS=14`` on the database that
+Its recorded run (top-19 eco2) was made from commit 253b2b4 with
+``make loquat_duc-eco2 TOP_eco2_AFTER= TOP_THREADS=14`` on the database that
 the first round's scripts of commit a0a6c83 had written. The first round's
 scripts changed in the same commit, in additions that its settings leave off
-(the fix hook, the lane trim, a kind subset, the cell prefix and a trial
-stop), so ``make`` now takes its stage as stale and runs it again before this
-one; that rerun was not made here.
+(the fix hook, the lane trim, a kind subset, a tolerance setting, the cell
+prefix, a trial stop, a clock layer range, a no-repair setting and the route
+cleanup), so ``make`` now takes its stage as stale and runs it again before
+this one. That rerun was not made. Each addition is inert under the first
+round's settings, which was read in the diffs and not shown by a run.
 
 .. _top_eco: top_eco.rst
 
@@ -156,4 +158,88 @@ endpoint, and 5 slew pins (the four tap-net pins and one more).
 Sign-off
 --------
 
-FILL
+``signoff run signoff/loquat_duc.toml --record -j 12`` at commit 839e116 (log
+excerpt below): **SIGNOFF OPEN**, 26 checks pass and three are open, each
+on the pending list. DRC took 3,595 s and is clean; LVS, routing, equiv
+(5,469 registers, 832 macro inputs), gatesim (11 tests on the synthesized
+and final netlists), IR (VDD 1.47%, VSS 1.60%), power (243 mW on the
+workload at TT), mutants and coverage pass.
+
+::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst clk_region_buf1_east/A 0.3829 ns (at most 0.32)
+    OPEN  slack        40 of 42 items passed
+            fail output_setup/func/SS: -0.000903 ns, u_lane0.g_bit[4].u_flop/QN to lane0_data[4]; 5 of 273
+            fail output_hold/func/SS: -0.000774 ns, u_lane0.g_bit[37].u_flop/QN to lane0_data[37]; 1 of 273
+    OPEN  clocks       12 of 13 items passed
+            fail port_skew/func/FF/core_clk: 0.047444 ns (at most 0.0465); 58 of 1328 port registers over
+    SIGNOFF OPEN loquat_duc (not signed off): 26 passed; open: slack, clocks, electrical
+
+=========================== ============================ ============================
+figure                      top-19 eco                   top-19 eco2
+=========================== ============================ ============================
+setup, registers (SS)       -22.7 ps, 6 endpoints        pass
+hold func                   -1.7 ps at FF                pass
+hold shift                  -17.9 ps at FF, 7 endpoints  pass
+lane ports at SS            hold -1.1 ps (5 bits)        setup -0.9 ps (5), hold -0.8 ps (1)
+lane hold in shift at FF    -0.3 ps (1 bit)              pass
+port registers (sign-off)   51.6 SS, 50.9 FF             38.3 SS, 44.3 TT, 47.4 FF
+slew pins over 320 ps       14 SS, 4 TT, 4 FF            5 SS, 4 TT, 4 FF
+flat skew (own)             117.8 ps                     111.4 ps
+flat insertion (own)        588.2 ps                     581.9 ps
+lane clock spread           82.6 ps                      26.4 ps
+flat timing (own)           setup -11.1, hold -18.5 ps   setup -0.9, hold -2.8 ps
+=========================== ============================ ============================
+
+``make checks``: the lane report passes (all 256 bits within 40 ps, worst
+-32.8 ps at SS and -23.8 ps at FF, lane 0 bit 37) and so do the netlist
+checks and the top's clock report at SS. The clock report fails at TT and FF
+(port registers 44.4 and 47.5 ps against 40 ps) and flat (skew 111.4 ps);
+flat timing fails on lane 0 at SS, on the lockup latch of chain 15 at FF
+(-2.6 ps, func and shift) and on ``band6_valid`` in shift at FF (-2.8 ps,
+the input whose hold buffer the round took out, judged in func only).
+``make scan-shift-top`` passes (16 chains, 2,614 to 2,616 flops), ``make
+handoff`` built every view and its lane SDC check passed, and ``make
+lane-skew-table LANE_SKEW_RUN="top-19 eco2"`` rewrote doc/lane_skew.csv.
+
+What the round changed against the plan
+---------------------------------------
+
+- The lane trim worked: the lane clock spread went from 82.6 to 26.4 ps and
+  the port registers at SS and TT pass.
+- Resizing the first forwarded-clock cell of lane 0, which hangs on the lane
+  net, had the lane net routed again, and lane 0's setup-plus-hold sum fell
+  from +3.0 to -1.7 ps at SS. The one-corner trial had kept the old route.
+  Cells on a lane net are to be left alone.
+- The lifted FIFO registers of ``u_column3.u_stream1`` came out about 20 ps
+  later than planned (581.9 against 562 ps), and are now the late end of
+  both the port registers and the flat skew.
+
+Round 3 and the tap rounds
+--------------------------
+
+One-corner sessions on top-19 eco2 gave the third round's lane edits: the
+port buffers of lane 0's 23 bits with under 4 ps of setup at SS take a
+BUFx3 (setup +4.3 ps, hold unchanged), and the third forwarded-clock cell a
+BUFx3 (then setup +3.1 and hold +0.7 ps at SS, +4.2 and +8.9 ps at FF). Its
+trial (``make loquat_duc-eco3-trial``) planned no clock edit, added 34 cells,
+upsized the driver of ``net3740`` (347.2 to 278.6 ps) and read setup +20.3
+and hold +10.0 ps before the route. Round 3 (``make loquat_duc-eco3``,
+commit 1676164) routed with no violation (64 to 0 in two passes) and read
+setup +20.3 ps and hold +9.9 ps on its own extraction, with the four tap-net
+slew pins left. It was judged by three sign-off checks only, not by a
+recorded run: ``signoff run --only slack,clocks,electrical --out
+build/signoff_eco3_q`` with the configuration's final database pointed at
+round 3 for that run. Slack passed at every corner in both modes (worst
+setup +0.98 ps and hold +0.53 ps, lane 0's window now inside), the port
+registers still read 47.4 ps at FF (``clocks:port_skew``, open as before),
+and 4 slew pins stayed over, all on the far ends of the tap nets. The
+round's full sign-off, ``make checks``, the scan shift simulation and the
+hand-off were not run on it; the build folder holding it was lost with its
+machine, and ``make`` and ``make signoff`` still stop at round 2.
+
+Rounds 4 and 5 are written, not run: the tap nets are given fresh guides on
+M6 and M7 (a study session showed the global route takes the clock layer
+range for a net rerouted that way, M6 30 and M7 12 guides against M4 26 and
+M5 9 before), with a pad ahead of each tap buffer, and round 5 retrims.

@@ -10,7 +10,7 @@ as a top `loquat_duc` with eight copies of one hardened partition `duc_band`.
 
 ![routed top](runs/top_route.png)
 
-The picture is the routed top after its ECO stage (run top-19 eco): four
+The picture is the routed top after its second ECO round (run top-19 eco2): four
 columns, each with two upright SRAMs at its outer ends and two partitions
 between them, under the M8 supply straps.
 
@@ -22,27 +22,26 @@ the others from the project's own checks on the same layout (`make checks`).
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition: setup +78.0 ps at SS, hold +5.75 ps at FF | band-7 |
-| | | top: setup -22.7 ps at SS (6 band-input paths); hold -1.7 ps at FF (1 endpoint, partition scan output to a lockup latch), SS and TT pass | top-19 eco |
-| | | top in shift: hold -17.9 ps at FF (7 ring bridge paths) | top-19 eco |
-| | | flat, both netlists (own): setup -11.1 ps at SS (read register to partition); hold -16.5 ps at SS, -18.0 ps at TT, -18.5 ps at FF (partition scan output to the lockup latch) | top-19 eco |
+| | | top: register setup and hold pass in func and shift at SS, TT and FF; the lane ports miss by under 1 ps at SS (lane 0: setup -0.9 ps on 5 bits, hold -0.8 ps on 1 bit) | top-19 eco2 |
+| | | flat, both netlists (own): func at SS setup -0.9 ps and hold -0.8 ps (lane 0, as sign-off); hold at FF -2.6 ps (partition scan output to the lockup latch of chain 15) and -2.8 ps in shift (band6_valid input); func TT and shift SS and TT pass | top-19 eco2 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition output to lane pins | at most 4 cycles, equal on all lanes | 3 cycles on all four lanes | top bench on the RTL; `make check-netlist` (top-19) |
 | partition cells | planned 27,000, size ratio 1.5 | 40,958 after synthesis | band-7 |
-| top's own cells | planned 15,000, size ratio 1.5 of 30,000 | 24,778 after synthesis, 30,019 placed and routed; the ECO adds 3,139 (clock trim and repairs) | top-19, top-19 eco |
+| top's own cells | planned 15,000, size ratio 1.5 of 30,000 | 24,778 after synthesis, 30,019 placed and routed; the two ECO rounds bring it to 33,402 (clock trim, delay cells and repairs) | top-19, top-19 eco2 |
 | partition utilization | 58% | 58.2% | band-7 |
 | outline | at most 10,250 um2 (partition), 172,200 um2 (top) | 10,246 um2; 903.15 x 190.62 um, 172,158 um2 (4.7:1) | band-7, top-19 |
 | SLVT share | at most 32% | partition 6.9%, top 1.8% | band-7, top-19 |
 | FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
 | NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
 | partition clock tree | insertion 350 ps, skew 80 ps at SS | 239.1 ps, 30.6 ps | band-7 |
-| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 588.2 ps, skew 117.8 ps (missed); partitions 489.2 to 528.7 ps, top registers 470.4 to 588.2 ps | top-19 eco |
-| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | missed: 51.6 ps at SS (36 of 1,328 over 46.5 ps), 50.9 ps at FF (96 over); TT within 46.5 ps | top-19 eco |
-| lane clock spread | within 250 ps | 82.6 ps at SS | top-19 eco |
-| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -33.1 ps (lane 0, bit 37, SS) and -22.4 ps at FF; sign-off lane setup passes, lane hold misses by 1.1 ps on 5 bits at SS and by 0.3 ps on 1 bit at FF in shift | top-19 eco |
-| clock pin slew | 60 ps at TT | partition 22.2 ps; top 44.4 ps | band-7, top-19 |
-| signal slew | 320 ps | top: 14 pins over at SS, 4 at TT and FF, worst 382.9 ps on a clock tap net's far end (missed) | top-19 eco |
-| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.59% | band-7, top-19 eco |
-| DRC, LVS | clean | partition clean; top DRC clean in the 364 sampled windows of 1,820 (sign-off `drc`, 2,967 s), LVS and routing clean | band-7, top-19 eco |
+| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 581.9 ps, skew 111.4 ps (missed); partitions 489.3 to 528.8 ps, top registers 470.5 to 581.9 ps | top-19 eco2 |
+| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | sign-off: 38.3 ps at SS and 44.3 ps at TT pass, 47.4 ps at FF missed (58 of 1,328 over); own check: 38.4, 44.4 and 47.5 ps against 40 ps | top-19 eco2 |
+| lane clock spread | within 250 ps | 26.4 ps at SS | top-19 eco2 |
+| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -32.8 ps (lane 0, bit 37, SS) and -23.8 ps at FF; against sign-off's window lane 0 misses setup by 0.9 ps and hold by 0.8 ps at SS, lanes 1 to 3 pass | top-19 eco2 |
+| clock pin slew | 60 ps at TT | partition 22.2 ps; top 53.7 ps | band-7, top-19 eco2 |
+| signal slew | 320 ps | top: 5 pins over at SS, 4 at TT and FF, worst 382.9 ps on a clock tap net's far end (missed) | top-19 eco2 |
+| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.60% | band-7, top-19 eco2 |
+| DRC, LVS | clean | partition clean; top DRC clean (sign-off `drc`, 3,595 s), LVS and routing clean | band-7, top-19 eco2 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
 Run records are in [runs/](runs/README.rst): the clock tree trials in
@@ -64,20 +63,29 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   and a shift-mode hold repair. Its tree had been balanced on placement
   parasitics, and the routed tree departed from them.
 - A scripted ECO stage on the routed top-19 database (`make loquat_duc-eco`,
-  [runs/top_eco.rst](runs/top_eco.rst)) retrims the clock tree on the
-  extracted parasitics, upsizes the drivers of long signal nets, repairs
-  hold, setup and hold again, reroutes the changes and splits the 10 um M9
-  supply straps into four 1.72 um straps within the deck's width. Its sixth
-  attempt (run top-19 eco, commit a0a6c83) routed with no violation, and its
-  full recorded sign-off (`signoff run --record`, SIGNOFF FAIL, 26 checks
-  pass) passes DRC, LVS, routing, equivalence, gate simulation, IR drop,
-  power, crossings, coverage and mutants.
-  It still fails on setup of 6 band-input paths (-22.7 ps at SS), hold of 1
-  path at FF (-1.7 ps) and of 7 ring bridge paths in shift (-17.9 ps), lane
-  hold by 1.1 ps (5 bits), port register skew (51.6 ps at SS against 46.5)
-  and 14 slew pins, four of them at the far ends of two clock tap nets.
-  `make checks` fails on the same classes; the lane report and the scan
-  shift simulation pass.
+  [runs/top_eco.rst](runs/top_eco.rst), run top-19 eco) retrims the clock
+  tree on the extracted parasitics, upsizes the drivers of long signal nets,
+  repairs hold, setup and hold again, reroutes the changes and splits the
+  10 um M9 supply straps into four 1.72 um straps within the deck's width.
+- A second round on its result (`make loquat_duc-eco2`,
+  [runs/top_eco2.rst](runs/top_eco2.rst), run top-19 eco2) trims the lanes
+  and the late registers, adds listed delay cells for the ring bridge's shift
+  hold and a partition-to-lockup hold path, takes hold buffers off
+  setup-failing band inputs and repairs with a 20 ps setup margin. Its full
+  recorded sign-off (`signoff run --record`, commit 839e116) is
+  **SIGNOFF OPEN**: 26 checks pass, DRC, LVS, routing, equivalence, gate
+  simulation, IR drop, power, crossings, coverage and mutants among them, and
+  all register setup and hold in both modes. Three remain open, each on the
+  pending list: lane 0's window at SS (setup -0.9 ps, hold -0.8 ps), the port
+  registers at FF (47.4 ps against 46.5 ps), and 5 slew pins, four of them at
+  the far ends of the clock tap nets `clk_tap1` and `clk_tap3`.
+  `make checks` fails on the lane window, the flat clock skew (111.4 ps), the
+  port register offset at TT and FF, and two hold paths of 2.6 and 2.8 ps at
+  FF; the lane report, the netlist checks and the scan shift simulation pass.
+- A third round (lane 0's late-bit port buffers, seven more lockup delays)
+  and two rounds for the tap nets (M6 and M7, then a retrim) are written in
+  flow/loquat_duc/eco.mk. The third was started at the end of this work and
+  its result has not been judged; the tap rounds have not been run.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
@@ -120,7 +128,8 @@ runs in `make signoff`, not in CI.
 | `make loquat_duc-final` | top routed, GDS, netlist and SPEF (about 3.5 hours on 14 threads) |
 | `make loquat_duc-eco` | first ECO round on the routed top: clock retrim, slew, hold and setup repair, M9 straps split; final views in the eco variant (runs/top_eco.rst) |
 | `make loquat_duc-eco2` | second ECO round on the first's result: trim of lanes, registers and read registers, listed delay cells and resizes (flow/loquat_duc/eco2_edits.txt), hold buffers off setup-failing paths, repairs; views in the eco2 variant (runs/top_eco2.rst) |
-| `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route |
+| `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route (each later round has such a target) |
+| `make loquat_duc-eco3`, `-eco4`, `-eco5` | later rounds written and not yet judged: lane 0 and lockup edits (eco3_edits.txt), tap nets on M6 and M7 (eco4_edits.txt), retrim (runs/top_eco2.rst); `make` and `make signoff` stop at eco2 |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
 | `make lane-skew-table LANE_SKEW_RUN=<run>` | per-bit lane skew at SS and FF in doc/lane_skew.csv |
 | `make handoff` | hand-off views of both levels in build/handoff (`HANDOFF_OUT`), see doc/integration.rst |
