@@ -167,10 +167,13 @@ of the runs listed in :doc:`verification`.
        delay buffers ahead of the ring mux, sized after the tree to put the
        ring registers into the core window (``flow/loquat_duc/cts_post.tcl``).
      - sign-off ``slack`` hold in shift at SS, TT and FF; ``make scan-shift-top``
-     - open: after the ECO stage (top-19 eco) the SRAM read registers' scan
-       inputs pass, but 7 ring bridge paths miss shift hold by up to
-       -17.9 ps at FF, because the ECO retrims the core tree and repairs
-       hold in func only; scan shift simulation passes
+     - closed in sign-off: after the first ECO round (top-19 eco) 7 ring
+       bridge paths missed shift hold by up to -17.9 ps at FF; the second
+       round's listed delay cells on the ring bridge (top-19 eco2) pass
+       sign-off ``slack`` hold in shift at SS, TT and FF, and the scan shift
+       simulation passes. The project's flat check still reads -2.8 ps of
+       shift hold at FF on the ``band6_valid`` input, whose hold buffer that
+       round took off (it judged hold in func only); open in the own check
    * - C2
      - Eight bump rows 25 um apart need 191.0 um, and the die is 190.62 um
        tall, so the centred outer rows are cut by 0.19 um. Dropping the cut
@@ -188,7 +191,9 @@ of the runs listed in :doc:`verification`.
        straps ``ir`` passes at VDD 1.47% and VSS 1.48% and ``drc`` finds
        nothing in 364 windows (run top-19 m9, runs/top_power_grid.rst). On
        the ECO stage's result, which carries the split straps, ``ir`` passes
-       at VDD 1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco)
+       at VDD 1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco), and
+       on the second round's at VDD 1.47% and VSS 1.60% with ``drc`` clean
+       (run top-19 eco2)
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,
@@ -204,7 +209,13 @@ of the runs listed in :doc:`verification`.
        FF in shift (top-19 eco). A BUFx2 ahead of the 27 bits short of hold
        (fifth ECO attempt) made them miss setup by 15.6 ps instead, which
        confirms the finding: on those bits setup and hold add up to about
-       1 ps, and only a narrower spread mends them
+       1 ps, and only a narrower spread mends them. On top-19 eco2 lanes 1
+       to 3 pass and lane 0 misses setup by 0.9 ps and hold by 0.8 ps at
+       SS: resizing its first forwarded-clock cell, which hangs on the lane
+       net, had the net routed again and widened the lane's spread to
+       43.7 ps. The third round (top-19 eco3) leaves the lane net alone and
+       upsizes the 23 late bits' port buffers; sign-off ``slack`` passes on
+       it (setup +0.98, hold +0.53 ps), but it has had no full sign-off
    * - C4
      - The clock width rule was stated for M4 and M5 only, but the deck also
        has M6.W.3 and M7.W.3 (no even multiple of the minimum width), and DRC
@@ -217,5 +228,5 @@ of the runs listed in :doc:`verification`.
      - sign-off ``drc``; ``make loquat_duc-check-floorplan`` and its self-test
      - floor plan check and self-test pass (top-19); sign-off ``drc`` on
        top-19 with the split M9 straps finds no M4.W.3 to M7.W.3 marker in
-       364 windows (run top-19 m9), nor on top-19 eco, whose rerouted clock
-       nets take the default width
+       364 windows (run top-19 m9), nor on top-19 eco and top-19 eco2, whose
+       rerouted clock nets take the default width

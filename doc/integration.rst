@@ -57,21 +57,21 @@ scan_clk         10 ns     ``scan_clk``, north              shift mode only
 
 core_clk passes a test clock mux and the block's own H-tree before its
 column taps. The insertion delay from the ``core_clk`` pin to any flop is
-budgeted at 600 ps at SS and was 588.2 ps on run top-19 eco, the ECO of
-the routed top (610.2 ps on top-19 before it). The block's input
+budgeted at 600 ps at SS and was 581.9 ps on run top-19 eco2, the second
+ECO round of the routed top (588.2 ps on top-19 eco, 610.2 ps on top-19). The block's input
 and output budgets are counted from the mean core_clk arrival at its
-registers, not from the pin. On top-19 eco that mean was 499.1 ps at SS
-(ring_clk 303.7 ps), so the chip's registers on the band links should be
+registers, not from the pin. On top-19 eco2 that mean was 499.0 ps at SS
+(499.1 ps on top-19 eco, whose ring_clk mean was 303.7 ps), so the chip's registers on the band links should be
 clocked about 500 ps after core_clk reaches the block's pin, balanced with
 the block's own registers.
 
 Each lane clock is taken from its column's lane net, the net that also
 clocks the lane's 64 output flops. It passes four small delay buffers, one
 inverter and a port buffer, so its falling edge at the pin follows the
-core_clk rising edge that launches the lane word. On top-19 eco the lane
-clocks fell between 507.3 and 671.6 ps after the core_clk edge at SS and
-between 326.2 and 455.4 ps at FF, and the four lane clocks' falling edges at
-the pins lay within 82.6 ps of each other at SS, inside the 250 ps that the
+core_clk rising edge that launches the lane word. On top-19 eco2 the lane
+clocks fell between 539.6 and 652.3 ps after the core_clk edge at SS and
+between 345.5 and 444.7 ps at FF, and the four lane clocks' falling edges at
+the pins lay within 26.4 ps of each other at SS (82.6 ps on top-19 eco), inside the 250 ps that the
 interface allows. These
 figures come from ``doc/lane_skew.csv`` and the clock report of the same run.
 
@@ -86,9 +86,11 @@ therefore centred on the rising edge of ``lane_fclk[a]``, half a period
 the core domain is in reset the lanes carry zero and the lane clocks keep
 running.
 
-The measured skew of every bit is in :doc:`lane_skew`. On top-19 eco the
-worst bit changed 33.1 ps before its clock's falling edge (lane 0, bit 37,
-SS) and the latest 9.0 ps after it (lane 3, bit 4, SS).
+The measured skew of every bit is in :doc:`lane_skew`. On top-19 eco2 the
+worst bit changed 32.8 ps before its clock's falling edge (lane 0, bit 37,
+SS) and the latest 10.9 ps after it (lane 0, bit 4, SS). Both are inside
+the 40 ps that the DAC needs; against sign-off's tighter window lane 0 misses
+by under 1 ps at SS (see :doc:`lane_skew`).
 
 Lane constraints
 ~~~~~~~~~~~~~~~~
@@ -260,8 +262,8 @@ The shift protocol is:
 operation. Chain c starts with chain c%2 of partition ``u_band(c/2)``, which
 takes ``scan_in[c]`` on its own pin, and continues through about 325 of the
 top's flops to ``scan_out[c]``. The chain lengths below were traced in the
-top-19 layout and shifted in simulation on the routed netlists of top-19
-and top-19 eco (``make scan-shift-top``).
+top-19 layout and shifted in simulation on the routed netlists of top-19,
+top-19 eco and top-19 eco2 (``make scan-shift-top``).
 
 ======================= ============ ============== ==============
 chains                  scan flops   lockup latches scan_out
@@ -305,14 +307,16 @@ Sign-off status
 ---------------
 
 The partition ``duc_band`` is signed off (SIGNOFF PASS, run band-7). The top
-``loquat_duc`` is not. The ECO of its second pass (run top-19 eco) passes
-IR drop (VDD 1.47%, VSS 1.59%), LVS, routing, equivalence, gate simulation,
-the RTL comparison, crossings, grid, power and clock pin slew, and misses
-setup at SS on 6 band-input paths (-22.7 ps), hold on one partition scan
-output at FF (-1.7 ps) and on 7 ring bridge paths in shift (-17.9 ps), the
-lane ports' hold by 1.1 ps, port-register skew (51.6 ps at SS against
-46.5 ps) and slew on 14 pins. The open items and their causes are listed in
-``signoff/pending`` and runs/top_eco.rst. Views handed off before the top
+``loquat_duc`` is not. Its second ECO round (run top-19 eco2) is SIGNOFF
+OPEN in a full recorded sign-off: 26 checks pass, among them DRC, LVS,
+routing, equivalence, gate simulation, IR drop (VDD 1.47%, VSS 1.60%),
+crossings, grid, power and all register setup and hold in func and shift.
+Open are lane 0's window at SS (setup -0.9 ps, hold -0.8 ps), the port
+registers at FF (47.4 ps from their mean against 46.5 ps) and 5 slew pins,
+four of them at the far ends of the clock tap nets. A third round passes
+lane 0 in sign-off's slack check (run top-19 eco3, not fully signed off).
+The open items and their causes are listed in ``signoff/pending`` and
+runs/top_eco2.rst. Views handed off before the top
 is signed off are for floor planning and early integration only.
 
 Hand-off views

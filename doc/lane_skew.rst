@@ -97,12 +97,12 @@ run name from ``LANE_SKEW_RUN``, for example::
 Results
 -------
 
-The figures below are from run top-19 eco, the ECO stage's final database
-(``eco/6_final.odb``, md5 9e782571f687) and SPEF with the band-7 partition
-views, at commit a0a6c83. The ECO leaves the lane paths as top-19 built them:
-each lane's earliest and latest bit is within 0.1 ps of top-19's, while the
-lane clocks' earliest edge at SS moved from 501.0 to 507.3 ps. The worked example above is
-from the earlier run top-18.
+The figures below are from run top-19 eco2, the second ECO round's final
+database (``eco2/6_final.odb``, md5 04094862f8f8) and SPEF with the band-7
+partition views, at commit 839e116. The round retrimmed the lane nets and
+resized lane 0's first forwarded-clock cell, which had the lane net routed
+again (see the round's run record). The worked example above is from the
+earlier run top-18.
 
 Each lane's earliest and latest bit, in ps after the falling edge of its
 ``lane_fclk``, with the margin to the DAC's 40 ps and to sign-off's window.
@@ -115,10 +115,10 @@ SS (0.63 V, 100 C):
 lane earliest               latest                 margin to      margin to
                                                    +-40 ps        [-32, +10] ps
 ==== ====================== ====================== ============== ==============
-0    -33.1 (bit 37, rise)   +6.0 (bit 4, fall)     6.9 / 34.0     -1.1 / 4.0
+0    -32.8 (bit 37, rise)   +10.9 (bit 4, fall)    7.2 / 29.1     -0.8 / -0.9
 1    -29.2 (bit 37, rise)   +6.5 (bit 11, fall)    10.8 / 33.5    2.8 / 3.5
 2    -31.5 (bit 37, rise)   +5.5 (bit 4, fall)     8.5 / 34.5     0.5 / 4.5
-3    -31.2 (bit 35, rise)   +9.0 (bit 4, fall)     8.8 / 31.0     0.8 / 1.0
+3    -31.1 (bit 35, rise)   +9.0 (bit 4, fall)     8.9 / 31.0     0.9 / 1.0
 ==== ====================== ====================== ============== ==============
 
 FF:
@@ -127,19 +127,27 @@ FF:
 lane earliest               latest                 margin to      margin to
                                                    +-40 ps        [-32, +10] ps
 ==== ====================== ====================== ============== ==============
-0    -22.4 (bit 37, fall)   +5.5 (bit 4, rise)     17.6 / 34.5    9.6 / 4.5
+0    -23.8 (bit 37, fall)   +9.5 (bit 4, rise)     16.2 / 30.5    8.2 / 0.5
 1    -19.4 (bit 37, fall)   +5.4 (bit 0, rise)     20.6 / 34.6    12.6 / 4.6
 2    -21.2 (bit 37, fall)   +5.4 (bit 1, rise)     18.8 / 34.6    10.8 / 4.6
 3    -21.3 (bit 35, fall)   +7.5 (bit 4, rise)     18.7 / 32.5    10.7 / 2.5
 ==== ====================== ====================== ============== ==============
 
 Margins are given as early / late. Every bit of every lane is within 40 ps of
-its clock at both corners, and the tightest bit keeps 6.9 ps (lane 0, bit 37,
-SS). Against sign-off's window only lane 0 misses, at SS, by 1.1 ps early
-(bit 37). That is the lane port hold miss of the top-19 eco sign-off. At FF
-every lane is inside the window. Each lane spans 35.7 to 40.2 ps at SS,
-against the window's 42 ps.
+its clock at both corners, and the tightest bit keeps 7.2 ps (lane 0, bit 37,
+SS). Against sign-off's window only lane 0 misses, at SS, by 0.8 ps early
+(bit 37) and 0.9 ps late (bit 4): its bits span 43.7 ps against the window's
+42 ps, so no setting of its forwarded clock alone could place it inside.
+These are the lane output hold and setup misses of the top-19 eco2 sign-off
+(signoff/pending). At FF every lane is inside the window. Lanes 1 to 3 span
+35.7 to 40.1 ps at SS.
 
-The lane clocks themselves fall between 507.3 and 671.6 ps after the
-core_clk edge at SS and between 326.2 and 455.4 ps at FF (the ``lane_fclk``
+The third ECO round (top-19 eco3) resizes 23 of lane 0's port buffers and
+its third forwarded-clock cell and leaves the lane net alone; sign-off's
+slack check on it passed lane 0 at SS (worst setup +0.98 ps, hold
++0.53 ps). Its per-bit table has not been made, and the table here is not
+from it.
+
+The lane clocks themselves fall between 539.6 and 652.3 ps after the
+core_clk edge at SS and between 345.5 and 444.7 ps at FF (the ``lane_fclk``
 rows of the table).

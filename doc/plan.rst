@@ -263,6 +263,17 @@ parasitics in the session, while every changed net is timed without wire
 until it is routed. Hold is then repaired with a 10 ps margin for that
 difference.
 
+Later ECO rounds (``flow/loquat_duc/eco.mk``) run the same script on the
+routed result of the round before, each with a tolerance and a list of
+targeted edits of its own (delay cells, resizes, pads, nets routed again from
+fresh guides). The second round (run top-19 eco2) retrims only the groups
+more than 20 ps off the registers' mean arrival at SS, the lane nets among
+them, with a lane's pads ahead of its lane buffer so that data and forwarded
+clock move together. Its record showed that no cell hanging on a lane net may
+change: a resized forwarded-clock cell had the lane net routed again and
+widened lane 0's spread past sign-off's window. The third round therefore
+mends lane 0 by its late bits' port buffers alone.
+
 The lane net clocks the 64 lane flops and the forwarded-clock driver
 ``duc_fclk_driver``, an inverter of the kit's cells. Its buffer is the only
 driver after the split between data and forwarded clock, and it stands just
