@@ -84,8 +84,16 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   FF; the lane report, the netlist checks and the scan shift simulation pass.
 - A third round (lane 0's late-bit port buffers, seven more lockup delays)
   and two rounds for the tap nets (M6 and M7, then a retrim) are written in
-  flow/loquat_duc/eco.mk. The third was started at the end of this work and
-  its result has not been judged; the tap rounds have not been run.
+  flow/loquat_duc/eco.mk. The third (run top-19 eco3, commit 1676164) routed
+  with no violation and was judged by sign-off's slack, clocks and
+  electrical checks alone: slack passes at every corner in both modes, lane
+  0 included (setup +0.98 ps, hold +0.53 ps), while the port registers at FF
+  (47.4 ps) and the 4 tap-net slew pins stay open. It has had no full
+  sign-off and `make` still stops at round 2. The tap rounds have not been run.
+- The build folder of these runs was lost with its machine. A rebuild from
+  the committed files (`make loquat_duc-eco3 TOP_THREADS=14`) was started and
+  had reached top-19's detailed route, whose first pass gave the same 8,225
+  violations as the recorded top-19, when this work stopped.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
@@ -115,7 +123,8 @@ floor plan check and `signoff run --early`, and synthesizes the top on views of
 the placed partition for the top's `signoff run --early`. It also builds the top bench
 that loads the partition counters near saturation (`make bench-counter-limit`).
 CI passed on commit c8a545b in 1,415 s (24 minutes) on this machine's 15 cores,
-from a clean checkout with an empty HOME. The top's floor plan check needs the top placed, so it
+from a clean checkout with an empty HOME, and on commit 5904e6c in 3,460 s
+while a 14-thread detailed route shared the machine. The top's floor plan check needs the top placed, so it
 runs in `make signoff`, not in CI.
 
 ## Building
@@ -129,7 +138,7 @@ runs in `make signoff`, not in CI.
 | `make loquat_duc-eco` | first ECO round on the routed top: clock retrim, slew, hold and setup repair, M9 straps split; final views in the eco variant (runs/top_eco.rst) |
 | `make loquat_duc-eco2` | second ECO round on the first's result: trim of lanes, registers and read registers, listed delay cells and resizes (flow/loquat_duc/eco2_edits.txt), hold buffers off setup-failing paths, repairs; views in the eco2 variant (runs/top_eco2.rst) |
 | `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route (each later round has such a target) |
-| `make loquat_duc-eco3`, `-eco4`, `-eco5` | later rounds written and not yet judged: lane 0 and lockup edits (eco3_edits.txt), tap nets on M6 and M7 (eco4_edits.txt), retrim (runs/top_eco2.rst); `make` and `make signoff` stop at eco2 |
+| `make loquat_duc-eco3`, `-eco4`, `-eco5` | later rounds (round 3 judged by slack, clocks and electrical only, rounds 4 and 5 not run): lane 0 and lockup edits (eco3_edits.txt), tap nets on M6 and M7 (eco4_edits.txt), retrim (runs/top_eco2.rst); `make` and `make signoff` stop at eco2 |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
 | `make lane-skew-table LANE_SKEW_RUN=<run>` | per-bit lane skew at SS and FF in doc/lane_skew.csv |
 | `make handoff` | hand-off views of both levels in build/handoff (`HANDOFF_OUT`), see doc/integration.rst |
