@@ -11,7 +11,11 @@ them. For top-18 the WNS is the lane ports' at SS and the hold figure is the
 shift mode's at SS (SH); its func hold is -24.8 ps at FF. The top-19 eco
 row is the sign-off of the ECO stage's sixth attempt; its shift hold is
 -17.9 ps at FF. The top-19 eco2 row is the second round's; its worst setup
-and hold are lane 0's ports at SS, and every register path passes.
+and hold are lane 0's ports at SS, and every register path passes. The
+row top-19 eco3 (sign-off sl.) is sign-off's slack check alone on the third
+round, run with clocks and electrical and not recorded (port registers
+47.4 ps at FF and 4 slew pins still open); the second round's record
+describes it.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -42,6 +46,7 @@ top-19 (second pass)       sign-off     -30.2     -         -63.4 FF  0         
 top-19 m9 (split straps)   sign-off drc -         -         -         -         0     -           `top_power_grid`_
 top-19 eco (ECO stage)     sign-off     -22.7     -71.3     -1.7 FF   -         0     5,135       `top_eco`_
 top-19 eco2 (ECO round 2)  sign-off     -0.9      -2.3      -0.8      -         0     5,153       `top_eco2`_
+top-19 eco3 (ECO round 3)  sign-off sl. +0.98     0.0       +0.53     -         -     -           `top_eco2`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
