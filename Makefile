@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_OUT := build/ci
 
-.PHONY: all filters xcheck bench bench-counter-limit signoff ci ci-filters ci-xcheck ci-band-function \
+.PHONY: all filters xcheck bench bench-counter-limit signoff ci ci-filters ci-xcheck ci-lane-summary ci-band-function \
 	ci-top-function ci-band-place ci-top-early ci-counter-limit
 
 all: loquat_duc-eco2
@@ -62,7 +62,7 @@ signoff: duc_band-abstract loquat_duc-eco2
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -j 4 --output-sync=target ci-filters ci-xcheck ci-band-function ci-top-function ci-top-early \
-		ci-counter-limit
+		ci-counter-limit ci-lane-summary
 
 ci-filters:
 	$(PYTHON) model/duc_filters.py --check > $(CI_OUT)/filters.log 2>&1 || { tail -40 $(CI_OUT)/filters.log; exit 1; }
@@ -71,6 +71,17 @@ ci-filters:
 ci-xcheck:
 	scripts/xcheck.sh > $(CI_OUT)/xcheck.log 2>&1 || { tail -20 $(CI_OUT)/xcheck.log; exit 1; }
 	grep '^XCHECK' $(CI_OUT)/xcheck.log
+
+# The committed lane summary must be what its generator makes of the committed
+# table, and the generator must refuse a table with a bit row missing.
+ci-lane-summary:
+	python3 scripts/lane_skew_summary.py doc/lane_skew.csv $(CI_OUT)/lane_skew_summary.rst
+	diff -u doc/lane_skew_summary.rst $(CI_OUT)/lane_skew_summary.rst
+	grep -v '^SS,lane2_data\[17\],' doc/lane_skew.csv > $(CI_OUT)/lane_skew_short.csv
+	if python3 scripts/lane_skew_summary.py $(CI_OUT)/lane_skew_short.csv $(CI_OUT)/lane_skew_short.rst; then \
+		echo "FAIL lane summary accepted a table without lane 2 bit 17 at SS"; exit 1; \
+	fi
+	echo "PASS lane summary matches doc/lane_skew.csv and refuses a short table"
 
 ci-counter-limit:
 	$(MAKE) bench-counter-limit > $(CI_OUT)/counter_limit.log 2>&1 || { tail -40 $(CI_OUT)/counter_limit.log; exit 1; }

@@ -109,31 +109,13 @@ Each lane's earliest and latest bit, in ps after the falling edge of its
 Sign-off takes its 8 ps hold and 30 ps setup uncertainty out of the 40 ps,
 which leaves [-32, +10] ps. A negative margin is a miss.
 
-SS (0.63 V, 100 C):
+The tables are generated from ``doc/lane_skew.csv`` by
+``scripts/lane_skew_summary.py``, which ``make lane-skew-table`` runs after
+writing the CSV; CI checks that the committed tables match the committed CSV.
 
-==== ====================== ====================== ============== ==============
-lane earliest               latest                 margin to      margin to
-                                                   +-40 ps        [-32, +10] ps
-==== ====================== ====================== ============== ==============
-0    -32.8 (bit 37, rise)   +10.9 (bit 4, fall)    7.2 / 29.1     -0.8 / -0.9
-1    -29.2 (bit 37, rise)   +6.5 (bit 11, fall)    10.8 / 33.5    2.8 / 3.5
-2    -31.5 (bit 37, rise)   +5.5 (bit 4, fall)     8.5 / 34.5     0.5 / 4.5
-3    -31.1 (bit 35, rise)   +9.0 (bit 4, fall)     8.9 / 31.0     0.9 / 1.0
-==== ====================== ====================== ============== ==============
+.. include:: lane_skew_summary.rst
 
-FF:
-
-==== ====================== ====================== ============== ==============
-lane earliest               latest                 margin to      margin to
-                                                   +-40 ps        [-32, +10] ps
-==== ====================== ====================== ============== ==============
-0    -23.8 (bit 37, fall)   +9.5 (bit 4, rise)     16.2 / 30.5    8.2 / 0.5
-1    -19.4 (bit 37, fall)   +5.4 (bit 0, rise)     20.6 / 34.6    12.6 / 4.6
-2    -21.2 (bit 37, fall)   +5.4 (bit 1, rise)     18.8 / 34.6    10.8 / 4.6
-3    -21.3 (bit 35, fall)   +7.5 (bit 4, rise)     18.7 / 32.5    10.7 / 2.5
-==== ====================== ====================== ============== ==============
-
-Margins are given as early / late. Every bit of every lane is within 40 ps of
+Every bit of every lane is within 40 ps of
 its clock at both corners, and the tightest bit keeps 7.2 ps (lane 0, bit 37,
 SS). Against sign-off's window only lane 0 misses, at SS, by 0.8 ps early
 (bit 37) and 0.9 ps late (bit 4): its bits span 43.7 ps against the window's

@@ -80,6 +80,7 @@ check-lane-skew-%:
 # target then fails with the check. Its first line names the databases and
 # the commit, so LANE_SKEW_RUN should name the run as the run records do.
 LANE_SKEW_TABLE ?= $(CHECK_ROOT)/doc/lane_skew.csv
+LANE_SKEW_SUMMARY ?= $(CHECK_ROOT)/doc/lane_skew_summary.rst
 LANE_SKEW_RUN ?=
 lane_skew_comma := ,
 lane_skew_name = $(patsubst $(CHECK_ROOT)/%,%,$(abspath $(1)))
@@ -109,6 +110,7 @@ lane-skew-table:
 	fi; \
 	mv $(LANE_SKEW_TABLE).new $(LANE_SKEW_TABLE); \
 	echo "table $(LANE_SKEW_TABLE), $$rows rows"; \
+	python3 $(CHECK_ROOT)/scripts/lane_skew_summary.py $(LANE_SKEW_TABLE) $(LANE_SKEW_SUMMARY) || exit 1; \
 	exit $$status
 
 # Flat timing, three corners in two modes

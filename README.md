@@ -122,6 +122,9 @@ with coverage (partition) and mutants (both levels) through
 floor plan check and `signoff run --early`, and synthesizes the top on views of
 the placed partition for the top's `signoff run --early`. It also builds the top bench
 that loads the partition counters near saturation (`make bench-counter-limit`).
+It checks that the lane report's summary tables (doc/lane_skew_summary.rst)
+are what scripts/lane_skew_summary.py makes of the committed per-bit table, and
+that the script refuses a table with a bit missing.
 CI passed on commit c8a545b in 1,415 s (24 minutes) on this machine's 15 cores,
 from a clean checkout with an empty HOME, and on commit 5904e6c in 3,460 s
 while a 14-thread detailed route shared the machine. The top's floor plan check needs the top placed, so it
