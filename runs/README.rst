@@ -47,6 +47,7 @@ top-19 m9 (split straps)   sign-off drc -         -         -         -         
 top-19 eco (ECO stage)     sign-off     -22.7     -71.3     -1.7 FF   -         0     5,135       `top_eco`_
 top-19 eco2 (ECO round 2)  sign-off     -0.9      -2.3      -0.8      -         0     5,153       `top_eco2`_
 top-19 eco3 (ECO round 3)  sign-off sl. +0.98     0.0       +0.53     -         -     -           `top_eco2`_
+band-7 (rebuilt)           sign-off     +78.0     0.0       +5.75 FF  0         0     5,653       `rebuild`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
@@ -62,3 +63,4 @@ top-19 eco3 (ECO round 3)  sign-off sl. +0.98     0.0       +0.53     -         
 .. _top_closure: top_closure.rst
 .. _top_eco: top_eco.rst
 .. _top_eco2: top_eco2.rst
+.. _rebuild: rebuild.rst

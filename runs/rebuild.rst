@@ -1,0 +1,47 @@
+Rebuild from committed files
+============================
+
+The build folder of the recorded runs was lost with its machine, twice. This
+record states what a rebuild from a clean build folder reproduced, so that
+later runs can be read against the recorded ones.
+
+Command (build/ empty, commit 7dadcb1 for the flow inputs; later commits
+change no flow input)::
+
+    make loquat_duc-eco3 TOP_THREADS=14
+
+The partition runs on 6 threads (``BAND_THREADS`` default), the top and its
+ECO rounds on 14.
+
+Partition (band-7 rebuilt)
+--------------------------
+
+Synthesis to views took 1 hour 23 minutes (18:05 to 19:28). The rebuilt
+database was then checked by ``signoff run signoff/duc_band.toml -j 2`` (not
+recorded, its folder outside the repository):
+
+============================ ==================== ====================
+figure                       band-7 (recorded)    rebuild
+============================ ==================== ====================
+verdict                      SIGNOFF PASS         SIGNOFF PASS, 28 checks
+setup slack at SS            +78.0 ps             +78.0 ps (0.078046 ns)
+hold slack at FF             +5.75 ps             +5.75 ps (0.005753 ns)
+wire length                  154,697 um           154,696 um (route log),
+                                                  1.547e5 (sign-off)
+power                        22.469 mW            22.469 mW
+cell area                    5,653.3 um2          5,653.3 um2
+timed endpoints              23,057               23,057
+============================ ==================== ====================
+
+The rebuild reproduces band-7.
+
+Top (top-19 rebuilt)
+--------------------
+
+Synthesis, floor plan, placement and clock tree took 14 minutes from the
+partition's views (19:28 to 19:42), global route 29 minutes. Detailed route
+started at 20:11 and its first pass gave 8,225 violations, the same count as
+the recorded top-19 (`top_closure`_). The later stages are in the table
+below as far as they ran.
+
+.. _top_closure: top_closure.rst

@@ -91,9 +91,11 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   (47.4 ps) and the 4 tap-net slew pins stay open. It has had no full
   sign-off and `make` still stops at round 2. The tap rounds have not been run.
 - The build folder of these runs was lost with its machine. A rebuild from
-  the committed files (`make loquat_duc-eco3 TOP_THREADS=14`) was started and
-  had reached top-19's detailed route, whose first pass gave the same 8,225
-  violations as the recorded top-19, when this work stopped.
+  the committed files (`make loquat_duc-eco3 TOP_THREADS=14`,
+  [runs/rebuild.rst](runs/rebuild.rst)) reproduced the partition: its
+  sign-off (not recorded) gave SIGNOFF PASS with band-7's figures. The top's
+  detailed route then gave the same 8,225 violations after its first pass as
+  the recorded top-19.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
@@ -126,8 +128,9 @@ It checks that the lane report's summary tables (doc/lane_skew_summary.rst)
 are what scripts/lane_skew_summary.py makes of the committed per-bit table, and
 that the script refuses a table with a bit missing.
 CI passed on commit c8a545b in 1,415 s (24 minutes) on this machine's 15 cores,
-from a clean checkout with an empty HOME, and on commit 5904e6c in 3,460 s
-while a 14-thread detailed route shared the machine. The top's floor plan check needs the top placed, so it
+from a clean checkout with an empty HOME, on commit 5904e6c in 3,460 s
+while a 14-thread detailed route shared the machine, and on commit 9b2f503 in
+1,394 s (23 minutes) beside the partition's 6-thread flow. The top's floor plan check needs the top placed, so it
 runs in `make signoff`, not in CI.
 
 ## Building
