@@ -89,7 +89,10 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   electrical checks alone: slack passes at every corner in both modes, lane
   0 included (setup +0.98 ps, hold +0.53 ps), while the port registers at FF
   (47.4 ps) and the 4 tap-net slew pins stay open. It has had no full
-  sign-off and `make` still stops at round 2. The tap rounds have not been run.
+  sign-off yet. Since it passes sign-off's slack where round 2 does not,
+  `make`, `make signoff`, `make checks`, `make handoff` and the scan
+  simulation now take round 3's database as the top's final one. The tap
+  rounds have not been run.
 - The build folder of these runs was lost with its machine. A rebuild from
   the committed files (`make loquat_duc-eco3 TOP_THREADS=14`,
   [runs/rebuild.rst](runs/rebuild.rst)) reproduced the partition: its
@@ -144,7 +147,7 @@ runs in `make signoff`, not in CI.
 | `make loquat_duc-eco` | first ECO round on the routed top: clock retrim, slew, hold and setup repair, M9 straps split; final views in the eco variant (runs/top_eco.rst) |
 | `make loquat_duc-eco2` | second ECO round on the first's result: trim of lanes, registers and read registers, listed delay cells and resizes (flow/loquat_duc/eco2_edits.txt), hold buffers off setup-failing paths, repairs; views in the eco2 variant (runs/top_eco2.rst) |
 | `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route (each later round has such a target) |
-| `make loquat_duc-eco3`, `-eco4`, `-eco5` | later rounds (round 3 judged by slack, clocks and electrical only, rounds 4 and 5 not run): lane 0 and lockup edits (eco3_edits.txt), tap nets on M6 and M7 (eco4_edits.txt), retrim (runs/top_eco2.rst); `make` and `make signoff` stop at eco2 |
+| `make loquat_duc-eco3`, `-eco4`, `-eco5` | later rounds (round 3 judged by slack, clocks and electrical only, rounds 4 and 5 not run): lane 0 and lockup edits (eco3_edits.txt), tap nets on M6 and M7 (eco4_edits.txt), retrim (runs/top_eco2.rst); `make` and `make signoff` stop at eco3, the final round |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
 | `make lane-skew-table LANE_SKEW_RUN=<run>` | per-bit lane skew at SS and FF in doc/lane_skew.csv |
 | `make handoff` | hand-off views of both levels in build/handoff (`HANDOFF_OUT`), see doc/integration.rst |
