@@ -41,7 +41,11 @@ Top (top-19 rebuilt)
 Synthesis, floor plan, placement and clock tree took 14 minutes from the
 partition's views (19:28 to 19:42), global route 29 minutes. Detailed route
 started at 20:11 and its first pass gave 8,225 violations, the same count as
-the recorded top-19 (`top_closure`_). The later stages are in the table
-below as far as they ran.
+the recorded top-19 (`top_closure`_), 12 after the fourth pass and 6 from
+the ninth; the log's 60th iteration ended with none at 21:52, 1 hour
+41 minutes on 14 threads (the recorded run took 2 hours 31 minutes on a
+machine shared with other runs). Wire length 315,610 um. The final stage
+(fill, extraction, report, GDS) ended at 22:01, and the first ECO round
+started then.
 
 .. _top_closure: top_closure.rst
