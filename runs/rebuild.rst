@@ -48,4 +48,27 @@ machine shared with other runs). Wire length 315,610 um. The final stage
 (fill, extraction, report, GDS) ended at 22:01, and the first ECO round
 started then.
 
+ECO rounds
+----------
+
+Round 1 (``make loquat_duc-eco``) ran with the committed scripts, whose
+additions after the recorded run (commit a0a6c83) are inert under its
+settings (`top_eco2`_); this is the first run that shows it. Against the
+recorded top-19 eco (`top_eco`_):
+
+=================================== ========================== ==========================
+figure                              top-19 eco (recorded)      rebuild
+=================================== ========================== ==========================
+cells new, resized or moved / held  3,174 / 29,984             3,174 / 29,984
+nets whose wires were removed       2,783                      2,782 and one ahead (_00186_)
+clock net rules dropped             79 and 268                 79 and 268
+violations after the detailed route 0                          0
+own timer, lanes left out           (sign-off: setup -22.7 ps  setup -18.0 ps at SS, hold
+                                    at SS, hold -1.7 ps at FF) -1.7 ps at FF, 14 slew pins
+stage time on 14 threads            47 minutes                 37 minutes (22:01 to 22:38)
+=================================== ========================== ==========================
+
+.. _top_eco: top_eco.rst
+.. _top_eco2: top_eco2.rst
+
 .. _top_closure: top_closure.rst
