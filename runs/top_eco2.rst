@@ -18,8 +18,12 @@ scripts changed in the same commit, in additions that its settings leave off
 (the fix hook, the lane trim, a kind subset, a tolerance setting, the cell
 prefix, a trial stop, a clock layer range, a no-repair setting and the route
 cleanup), so ``make`` now takes its stage as stale and runs it again before
-this one. That rerun was not made. Each addition is inert under the first
-round's settings, which was read in the diffs and not shown by a run.
+this one. Each addition is inert under the first round's settings, which
+was read in the diffs and was then shown by the rebuild from committed files
+(`rebuild`_): the rerun changed, held and rerouted the same cells and nets as
+the recorded round.
+
+.. _rebuild: rebuild.rst
 
 .. _top_eco: top_eco.rst
 
