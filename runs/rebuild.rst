@@ -68,6 +68,12 @@ own timer, lanes left out           (sign-off: setup -22.7 ps  setup -18.0 ps at
 stage time on 14 threads            47 minutes                 37 minutes (22:01 to 22:38)
 =================================== ========================== ==========================
 
+Round 2 (``make loquat_duc-eco2``) against the recorded top-19 eco2
+(`top_eco2`_): 295 cells new, resized or moved and 33,107 held in place, the
+wires of 363 nets removed, no violation after the detailed route, and
+5 slew pins on its own timer, as recorded. Its detailed route took 1,427 s
+(2,197 s recorded) and the stage 38 minutes (22:38 to 23:16).
+
 .. _top_eco: top_eco.rst
 .. _top_eco2: top_eco2.rst
 
