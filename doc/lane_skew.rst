@@ -97,12 +97,12 @@ run name from ``LANE_SKEW_RUN``, for example::
 Results
 -------
 
-The figures below are from run top-19 eco2, the second ECO round's final
-database (``eco2/6_final.odb``, md5 04094862f8f8) and SPEF with the band-7
-partition views, at commit 839e116. The round retrimmed the lane nets and
-resized lane 0's first forwarded-clock cell, which had the lane net routed
-again (see the round's run record). The worked example above is from the
-earlier run top-18.
+The figures below are from run top-19 eco3, the third ECO round's final
+database (``eco3/6_final.odb``, md5 9cf2240ba5b5) and SPEF with the rebuilt
+band-7 partition views, at commit 7d6247f. The round resized 23 of lane 0's
+port buffers and its third forwarded-clock cell and left the lane net alone
+(runs/top_eco3.rst). The worked example above is from the earlier run
+top-18.
 
 Each lane's earliest and latest bit, in ps after the falling edge of its
 ``lane_fclk``, with the margin to the DAC's 40 ps and to sign-off's window.
@@ -115,21 +115,12 @@ writing the CSV; CI checks that the committed tables match the committed CSV.
 
 .. include:: lane_skew_summary.rst
 
-Every bit of every lane is within 40 ps of
-its clock at both corners, and the tightest bit keeps 7.2 ps (lane 0, bit 37,
-SS). Against sign-off's window only lane 0 misses, at SS, by 0.8 ps early
-(bit 37) and 0.9 ps late (bit 4): its bits span 43.7 ps against the window's
-42 ps, so no setting of its forwarded clock alone could place it inside.
-These are the lane output hold and setup misses of the top-19 eco2 sign-off
-(signoff/pending). At FF every lane is inside the window. Lanes 1 to 3 span
-35.7 to 40.1 ps at SS.
+Every bit of every lane is within 40 ps of its clock at both corners, and
+every lane is inside sign-off's window at both corners. The tightest margin
+is 0.5 ps (lane 2, bit 37, early at SS). In top-19 eco2, before the round,
+lane 0 missed sign-off's window at SS by 0.8 ps early and 0.9 ps late
+(-32.8 ps on bit 37, +10.9 ps on bit 4); it is now -31.3 / +6.9 ps.
 
-The third ECO round (top-19 eco3) resizes 23 of lane 0's port buffers and
-its third forwarded-clock cell and leaves the lane net alone; sign-off's
-slack check on it passed lane 0 at SS (worst setup +0.98 ps, hold
-+0.53 ps). Its per-bit table has not been made, and the table here is not
-from it.
-
-The lane clocks themselves fall between 539.6 and 652.3 ps after the
-core_clk edge at SS and between 345.5 and 444.7 ps at FF (the ``lane_fclk``
+The lane clocks themselves fall between 538.5 and 652.3 ps after the
+core_clk edge at SS and between 345.0 and 444.7 ps at FF (the ``lane_fclk``
 rows of the table).
