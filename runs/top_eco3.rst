@@ -99,3 +99,32 @@ to 3 are unchanged, as the round left them alone.
 
 ``make scan-shift-top`` on the round's netlist: SCAN_SHIFT PASS, 16 chains
 of 2,614 to 2,616 flops.
+
+Own checks
+----------
+
+``make checks`` on the round's database (logs in build/checks):
+
+======================= ================================= =================================
+check                   top-19 eco2                       top-19 eco3
+======================= ================================= =================================
+lane skew, netlists     pass                              pass
+flat clock, SS          skew 111.4 ps, insertion 581.9 ps skew 111.4 ps, insertion 581.9 ps
+port register offset    38.4 SS, 44.4 TT, 47.5 FF ps      SS passes, 44.4 TT, 47.5 FF ps
+flat setup (worst)      -0.9 ps at SS (lane 0)            +1.0 ps at SS
+flat hold func FF       -2.6 ps (scan_lockup_15_1)        -0.5 ps (scan_lockup_14_1)
+flat hold shift FF      -2.8 ps (band6_valid)             -2.5 ps (band6_valid)
+flat hold SS, TT        pass (func at SS -0.8 ps, lane 0) pass
+======================= ================================= =================================
+
+The odd chains' lockup delays cleared chain 15; the worst boundary path is
+now on an even chain, and round 5 lists the same two cells for each even
+chain. The band6_valid path in shift has no fix written.
+
+Partition run and the spoiled checks
+------------------------------------
+
+After this run the partition's sign-off was run again into
+``build/signoff/duc_band`` (SIGNOFF PASS, 28 checks), and the top's
+``levels``, ``power`` and ``ir`` were started again with ``--only``; see
+the README for whether they finished.

@@ -25,7 +25,7 @@ the others from the project's own checks on the same layout (`make checks`).
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition: setup +78.0 ps at SS, hold +5.75 ps at FF | band-7 |
 | | | top: every sign-off slack item passes in func and shift at SS, TT and FF, the lane ports included (worst setup +0.98 ps, hold +0.53 ps) | top-19 eco3 |
-| | | flat, both netlists (own): func at SS setup -0.9 ps and hold -0.8 ps (lane 0, as sign-off); hold at FF -2.6 ps (partition scan output to the lockup latch of chain 15) and -2.8 ps in shift (band6_valid input); func TT and shift SS and TT pass | top-19 eco2 |
+| | | flat, both netlists (own): setup passes everywhere (worst +1.0 ps at SS); hold at FF -0.5 ps in func and shift (partition scan output to the lockup latch of chain 14) and -2.5 ps in shift (band6_valid input); SS and TT pass in both modes | top-19 eco3 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition output to lane pins | at most 4 cycles, equal on all lanes | 3 cycles on all four lanes | top bench on the RTL; `make check-netlist` (top-19) |
 | partition cells | planned 27,000, size ratio 1.5 | 40,958 after synthesis | band-7 |
@@ -36,7 +36,7 @@ the others from the project's own checks on the same layout (`make checks`).
 | FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
 | NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
 | partition clock tree | insertion 350 ps, skew 80 ps at SS | 239.1 ps, 30.6 ps | band-7 |
-| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 581.9 ps, skew 111.4 ps (missed); partitions 489.3 to 528.8 ps, top registers 470.5 to 581.9 ps | top-19 eco2 |
+| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 581.9 ps, skew 111.4 ps (missed), as in eco2 | top-19 eco3 |
 | port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | sign-off: 38.3 ps at SS and 44.3 ps at TT pass, 47.4 ps at FF missed (58 of 1,328 over); own check: 47.5 ps at FF against 40 ps | top-19 eco3 |
 | lane clock spread | within 250 ps | 26.4 ps at SS | top-19 eco2 |
 | lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps | top-19 eco3 |
