@@ -42,7 +42,7 @@ the others from the project's own checks on the same layout (`make checks`).
 | lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps | top-19 eco3 |
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 53.9 ps | band-7, top-19 eco3 |
 | signal slew | 320 ps | top: 4 pins over at SS, TT and FF, all at the far ends of two clock tap nets, worst 382.9 ps (missed) | top-19 eco3 |
-| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.60% (eco3's run left the partitions' power out, see runs/top_eco3.rst) | band-7, top-19 eco2 |
+| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.60% | band-7, top-19 eco3 |
 | DRC, LVS | clean | partition clean; top DRC clean (sign-off `drc`, 3,239 s), LVS and routing clean | band-7, top-19 eco3 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
@@ -95,7 +95,8 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   and 4 slew pins at the far ends of the tap nets `clk_tap1` and `clk_tap3`.
   That run's power and levels checks failed because the partition's own
   run had been written outside build/signoff, so its figures were not
-  recorded. Two rounds for the tap nets (M6 and M7, then a retrim) are
+  recorded; run again once the partition's report was in place, levels,
+  power (243.0 mW) and IR (VDD 1.47%, VSS 1.60%) pass. Two rounds for the tap nets (M6 and M7, then a retrim) are
   written and have not been run.
 - The build folder of these runs was lost with its machine. A rebuild from
   the committed files (`make loquat_duc-eco3 TOP_THREADS=14`,
