@@ -5,8 +5,8 @@ The build folder of the recorded runs was lost with its machine, twice. This
 record states what a rebuild from a clean build folder reproduced, so that
 later runs can be read against the recorded ones.
 
-Command (build/ empty, commit 7dadcb1 for the flow inputs; later commits
-change no flow input)::
+Command (build/ empty, commit 7dadcb1 for the flow inputs; no later commit
+changes an input of the stages it ran)::
 
     make loquat_duc-eco3 TOP_THREADS=14
 

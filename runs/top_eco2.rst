@@ -20,8 +20,8 @@ prefix, a trial stop, a clock layer range, a no-repair setting and the route
 cleanup), so ``make`` now takes its stage as stale and runs it again before
 this one. Each addition is inert under the first round's settings, which
 was read in the diffs and was then shown by the rebuild from committed files
-(`rebuild`_): the rerun changed, held and rerouted the same cells and nets as
-the recorded round.
+(`rebuild`_): the rerun changed, held and rerouted the same numbers of cells and
+nets as the recorded round (counts compared, not the cells one by one).
 
 .. _rebuild: rebuild.rst
 

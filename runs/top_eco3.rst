@@ -28,7 +28,8 @@ From the round's log (build/loquat_duc/logs/asap7/loquat_duc/eco3/6_0_eco.log):
 - Hold buffers on setup-failing paths: none.
 - Slew: ``place3741`` BUFx2 to BUFx3 (``_41594_/A1``, 347.2 to 278.6 ps);
   the four tap-net pins are left, as the round is written.
-- 34 cells added, 61 new, resized or moved, 33,375 held in place.
+- 34 cells added, 61 new, resized or moved, 33,375 held in place; cell
+  area 5,155.5 um2 in the sign-off run (5,153.3 um2 in eco2).
 - Own timer on the round's extraction, lane ports out of view: setup
   +20.3 ps at SS, hold +11.7 ps at SS and +9.9 ps at FF, no failing
   endpoint, 4 slew pins.
@@ -117,8 +118,9 @@ flat hold shift FF      -2.8 ps (band6_valid)             -2.5 ps (band6_valid)
 flat hold SS, TT        pass (func at SS -0.8 ps, lane 0) pass
 ======================= ================================= =================================
 
-The odd chains' lockup delays cleared chain 15; the worst boundary path is
-now on an even chain, and round 5 lists the same two cells for each even
+After the odd chains' lockup delays, the worst boundary path is no longer
+chain 15's (the check reports only the worst path, so chain 15's slack is
+known only to be above -0.5 ps); it is now on an even chain, and round 5 lists the same two cells for each even
 chain. The band6_valid path in shift has no fix written.
 
 Partition run and the spoiled checks

@@ -104,7 +104,7 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   sign-off (not recorded) gave SIGNOFF PASS with band-7's figures. The top
   routed clean with the same 8,225 violations after its first pass as the
   recorded top-19, and ECO rounds 1 and 2 changed, held and rerouted the same
-  cells and nets as the recorded rounds. The whole chain to round 2 took
+  numbers of cells and nets as the recorded rounds. The whole chain to round 2 took
   5 hours 11 minutes (18:05 to 23:16).
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
