@@ -40,6 +40,14 @@ proc path_class {end} {
 
 set lines {}
 set failures {}
+# With CHECK_ENDPOINT_LIST set, every endpoint below the limit plus the
+# window is also written there, one a line (check, class, slack in ps,
+# startpoint, endpoint), as the input of an ECO's edit list.
+set endpoint_list {}
+if {[info exists ::env(CHECK_ENDPOINT_LIST)] && $::env(CHECK_ENDPOINT_LIST) ne ""} {
+    set endpoint_list [open $::env(CHECK_ENDPOINT_LIST) w]
+    puts $endpoint_list "check,class,slack_ps,startpoint,endpoint"
+}
 foreach side {max min} check {setup hold} {
     set worst [worst_slack -$side]
     if {![string is double -strict $worst] || abs($worst) > 1e6} {
@@ -59,6 +67,10 @@ foreach side {max min} check {setup hold} {
     set found {}
     foreach end $ends {
         set class [path_class $end]
+        if {$endpoint_list ne ""} {
+            puts $endpoint_list [format "%s,%s,%.1f,%s,%s" $check $class [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
         if {![dict exists $found $class]} {
             dict set found $class [list [get_property $end slack] \
                 [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
@@ -72,6 +84,10 @@ foreach side {max min} check {setup hold} {
             lappend lines [format "%-6s %-9s %8s   none below %s ps" $check $class "" $ceiling]
         }
     }
+}
+
+if {$endpoint_list ne ""} {
+    close $endpoint_list
 }
 
 # Report
