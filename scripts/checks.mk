@@ -50,7 +50,7 @@ check_flat_libs = $(call check_cells,$(1),LVT RVT SLVT) $(check_sram)
 check_band_libs = $(call check_cells,$(1),LVT RVT SLVT)
 
 .PHONY: checks check-lane-skew lane-skew-table check-flat-timing check-clock-report check-netlist \
-	checks-trial-inputs checks-trial checks-selftest
+	checks-trial-inputs checks-trial checks-selftest flat-hold-edits
 
 # All four, one after another, each with its own sessions side by side
 checks:
@@ -230,3 +230,30 @@ checks-selftest:
 		echo "FAIL selftest netlist failed for another reason"; status=1; \
 	fi; \
 	exit $$status
+
+# Edit list of an ECO round for the flat hold misses
+# The flat timing of func and shift at FF and TT and of func at SS, each
+# writing every endpoint under the limit plus the window, the band inputs'
+# load pins, and scripts/flat_hold_edits.py on them. The list is written
+# into build/checks/flat_hold_edits/edits.txt; a round takes a reviewed copy
+# (flow/loquat_duc/eco6_edits.txt was written this way from top-19 eco5).
+CHECK_EDITS = $(CHECK_OUT)/flat_hold_edits
+CHECK_EDIT_RUNS = func-FF shift-FF func-TT shift-TT func-SS
+flat-hold-edits:
+	@mkdir -p $(CHECK_EDITS)
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k -j 5 --output-sync=target \
+		$(addprefix flat-hold-list-,$(CHECK_EDIT_RUNS)); \
+	for run in $(CHECK_EDIT_RUNS); do \
+		test -s $(CHECK_EDITS)/flat_$$run.csv || { echo "FAIL flat-hold-edits: no list for $$run"; exit 1; }; \
+	done
+	PORT_LOADS_ODB=$(CHECK_TOP_ODB) PORT_LOADS_OUT=$(CHECK_EDITS)/port_loads.csv \
+		openroad -no_init -exit $(CHECK_ROOT)/scripts/port_loads.tcl
+	python3 $(CHECK_ROOT)/scripts/flat_hold_edits.py \
+		--hold $(foreach run,func-FF shift-FF func-TT shift-TT,$(CHECK_EDITS)/flat_$(run).csv) \
+		--setup $(CHECK_EDITS)/flat_func-SS.csv --ports $(CHECK_EDITS)/port_loads.csv \
+		--out $(CHECK_EDITS)/edits.txt
+
+# The flat check fails while misses remain, so its status is not the list's.
+flat-hold-list-%:
+	-@CHECK_ENDPOINT_LIST=$(CHECK_EDITS)/flat_$*.csv $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) \
+		check-flat-timing-$* CHECK_OUT=$(CHECK_EDITS)

@@ -45,7 +45,8 @@ set failures {}
 # startpoint, endpoint), as the input of an ECO's edit list.
 set endpoint_list {}
 if {[info exists ::env(CHECK_ENDPOINT_LIST)] && $::env(CHECK_ENDPOINT_LIST) ne ""} {
-    set endpoint_list [open $::env(CHECK_ENDPOINT_LIST) w]
+    # Written under a temporary name, so that a session that stops leaves no list.
+    set endpoint_list [open $::env(CHECK_ENDPOINT_LIST).part w]
     puts $endpoint_list "check,class,slack_ps,startpoint,endpoint"
 }
 foreach side {max min} check {setup hold} {
@@ -88,6 +89,7 @@ foreach side {max min} check {setup hold} {
 
 if {$endpoint_list ne ""} {
     close $endpoint_list
+    file rename -force $::env(CHECK_ENDPOINT_LIST).part $::env(CHECK_ENDPOINT_LIST)
 }
 
 # Report

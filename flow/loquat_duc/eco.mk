@@ -133,7 +133,7 @@ ECO_SETTINGS_eco3 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco3_edits.txt
 $(eval $(call eco_round,eco3,eco2))
 
-# Round 4 on round 3 (top-19 eco4, prepared, not run)
+# Round 4 on round 3 (top-19 eco4, runs/top_eco456.rst)
 # The tap nets clk_tap1 and clk_tap3 are routed again on M6 and M7, whose
 # wire has about 60% of M4's and M5's resistance, with a pad ahead of each
 # tap buffer for part of the delay that the shorter RC takes out
@@ -147,7 +147,7 @@ ECO_SETTINGS_eco4 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	LOQUAT_ECO_REPAIR=0 LOQUAT_ECO_CLOCK_LAYERS=M6-M7
 $(eval $(call eco_round,eco4,eco3))
 
-# Round 5 on round 4 (top-19 eco5, prepared, not run)
+# Round 5 on round 4 (top-19 eco5, runs/top_eco456.rst)
 # Round 2's trim, hold buffer removal and repairs on round 4's extracted
 # result, which moved the two tap subtrees. The tolerance is 12 ps, as in the
 # first round, so that the registers and read registers close up for the
@@ -160,3 +160,13 @@ ECO_SETTINGS_eco5 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	'ECO_CLOCK_REMOVABLE=clk_pad clk_eco' ECO_CLOCK_PREFIX=clk_eco5_ \
 	LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco5_edits.txt
 $(eval $(call eco_round,eco5,eco4))
+
+# Round 6 on round 5 (top-19 eco6, runs/top_eco456.rst)
+# Delay cells for the hold misses that only the flat check sees
+# (eco6_edits.txt, written by scripts/flat_hold_edits.py from the flat
+# check's endpoint lists of round 5), then the repairs, with no clock trim.
+ECO_INPUTS_eco6 = $(TOP_ECO_DIR)/eco6_edits.txt
+ECO_ACCESS_eco6 = $(TOP_ECO_DIR)/eco2_access.txt
+ECO_SETTINGS_eco6 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
+	LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_fix.tcl LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco6_edits.txt
+$(eval $(call eco_round,eco6,eco5))

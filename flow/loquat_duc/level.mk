@@ -4,7 +4,11 @@ TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK    := $(TOP_ROOT)/build/loquat_duc
 TOP_RESULTS := $(TOP_WORK)/results/asap7/loquat_duc/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
-TOP_THREADS ?= 10
+# Thread count of the top's stages. Each stage's stamp counts it, as the
+# router's result may depend on it, so a build folder made with one count
+# runs every stage again under another. The recorded top (top-19 and its ECO
+# rounds) was built with 14.
+TOP_THREADS ?= 14
 FLOW_HOME   ?= /opt/orfs/flow
 
 # The partition's abstract and one Liberty view per corner, as its flow
