@@ -63,7 +63,8 @@ of the runs listed in :doc:`verification`.
        M8/M9 mesh is sized from the first measured grid.
      - sign-off ``ir`` at both levels
      - partition pass, 0.46% (band-7); top missed, VDD 2.81% and VSS 3.62%
-       (top-18)
+       (top-18); top pass, VDD 1.47% and VSS 1.59% (top-19 eco5, signed
+       off), see C2
    * - R6
      - The FIR made up the CIC's gain and droop, so a -1 dBFS tone at
        0.2 Fs_in needed 38,930 at the FIR output and clipped.
@@ -95,7 +96,9 @@ of the runs listed in :doc:`verification`.
        most 6 ps, short paths after the split.
      - per-bit lane skew report, sign-off timing of the lane ports
      - per-bit report pass, worst bit -33.9 ps at SS (lane 3, bit 34);
-       sign-off missed by 1.3 ps setup and 1.9 ps hold at SS (top-18)
+       sign-off missed by 1.3 ps setup and 1.9 ps hold at SS (top-18);
+       closed on top-19 eco5: per-bit report pass (worst -31.5 ps at SS,
+       lane 2 bit 37) and sign-off lane setup +0.98 ps, hold +0.53 ps, see C3
    * - R10
      - Sign-off holds registers on port paths within 46.5 ps of the mean clock
        arrival, so a band register 60 ps early at FF passed the skew plan and
@@ -104,7 +107,10 @@ of the runs listed in :doc:`verification`.
      - Port registers within 40 ps of the top's mean arrival at SS, TT and FF.
      - own skew script, sign-off ``clocks`` check
      - missed at SS and TT, FIFO count registers 67.2 ps early at SS; pass
-       at FF (top-18)
+       at FF (top-18). Closed on top-19 eco5: sign-off ``clocks`` passes
+       with the port registers 31.7, 35.7 and 37.5 ps from their mean at SS,
+       TT and FF, and the own check reads 31.9, 35.9 and 37.6 ps against
+       40 ps (the fifth ECO round's retrim, runs/top_eco456.rst)
    * - R11
      - Every slot before upstream started counted as an underflow.
      - low
@@ -171,9 +177,15 @@ of the runs listed in :doc:`verification`.
        bridge paths missed shift hold by up to -17.9 ps at FF; the second
        round's listed delay cells on the ring bridge (top-19 eco2) pass
        sign-off ``slack`` hold in shift at SS, TT and FF, and the scan shift
-       simulation passes. The project's flat check still reads -2.8 ps of
-       shift hold at FF on the ``band6_valid`` input, whose hold buffer that
-       round took off (it judged hold in func only); open in the own check
+       simulation passes. The project's flat check read -2.8 ps of
+       shift hold at FF on the ``band6_valid`` input after that round, and
+       -8.0 ps on ``band5_valid`` after the fifth round's retrim (top-19
+       eco5, signed off), whose band-input budget it counts from a mean
+       arrival 26 to 27 ps earlier than sign-off's. The sixth round's
+       delay edits (top-19 eco6, the final database) bring every flat hold
+       to pass except 1.4 ps short in shift at FF on ``band4_valid``, whose
+       hold buffer that round's removal took off; open in the own check
+       (runs/top_eco456.rst)
    * - C2
      - Eight bump rows 25 um apart need 191.0 um, and the die is 190.62 um
        tall, so the centred outer rows are cut by 0.19 um. Dropping the cut
@@ -193,7 +205,8 @@ of the runs listed in :doc:`verification`.
        the ECO stage's result, which carries the split straps, ``ir`` passes
        at VDD 1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco), and
        on the second round's at VDD 1.47% and VSS 1.60% with ``drc`` clean
-       (run top-19 eco2)
+       (run top-19 eco2). On the signed-off fifth round ``ir`` passes at VDD
+       1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco5)
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,
@@ -215,7 +228,9 @@ of the runs listed in :doc:`verification`.
        net, had the net routed again and widened the lane's spread to
        43.7 ps. The third round (top-19 eco3) leaves the lane net alone and
        upsizes the 23 late bits' port buffers; sign-off ``slack`` passes on
-       it (setup +0.98, hold +0.53 ps), but it has had no full sign-off
+       it (setup +0.98, hold +0.53 ps). Closed on the fifth round (top-19
+       eco5), whose full sign-off passes with the same lane slacks; its
+       clock trim moved each lane's flops and forwarded clock together
    * - C4
      - The clock width rule was stated for M4 and M5 only, but the deck also
        has M6.W.3 and M7.W.3 (no even multiple of the minimum width), and DRC
@@ -229,4 +244,5 @@ of the runs listed in :doc:`verification`.
      - floor plan check and self-test pass (top-19); sign-off ``drc`` on
        top-19 with the split M9 straps finds no M4.W.3 to M7.W.3 marker in
        364 windows (run top-19 m9), nor on top-19 eco and top-19 eco2, whose
-       rerouted clock nets take the default width
+       rerouted clock nets take the default width, nor on the signed-off
+       top-19 eco5 (its sampled ``drc``)

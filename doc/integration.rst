@@ -57,22 +57,24 @@ scan_clk         10 ns     ``scan_clk``, north              shift mode only
 
 core_clk passes a test clock mux and the block's own H-tree before its
 column taps. The insertion delay from the ``core_clk`` pin to any flop is
-budgeted at 600 ps at SS and was 581.9 ps on run top-19 eco2, the second
-ECO round of the routed top (588.2 ps on top-19 eco, 610.2 ps on top-19). The block's input
-and output budgets are counted from the mean core_clk arrival at its
-registers, not from the pin. On top-19 eco2 that mean was 499.0 ps at SS
-(499.1 ps on top-19 eco, whose ring_clk mean was 303.7 ps), so the chip's registers on the band links should be
+budgeted at 600 ps at SS and was 571.6 ps on runs top-19 eco5 and eco6,
+the fifth and sixth ECO rounds of the routed top (581.9 ps on top-19 eco2,
+610.2 ps on top-19); the sixth round changed no clock net. The block's input and output budgets are
+counted from the mean core_clk arrival at its registers, not from the pin.
+On top-19 eco6 that mean was 496.0 ps at SS over the top's 5,189 registers
+(ring_clk 303.7 ps), so the chip's registers on the band links should be
 clocked about 500 ps after core_clk reaches the block's pin, balanced with
-the block's own registers.
+the block's own registers. Taken over every register of the block, the
+partitions' included, the mean is about 26 ps earlier.
 
 Each lane clock is taken from its column's lane net, the net that also
 clocks the lane's 64 output flops. It passes four small delay buffers, one
 inverter and a port buffer, so its falling edge at the pin follows the
-core_clk rising edge that launches the lane word. On top-19 eco2 the lane
-clocks fell between 539.6 and 652.3 ps after the core_clk edge at SS and
-between 345.5 and 444.7 ps at FF, and the four lane clocks' falling edges at
-the pins lay within 26.4 ps of each other at SS (82.6 ps on top-19 eco), inside the 250 ps that the
-interface allows. These
+core_clk rising edge that launches the lane word. On top-19 eco6 the lane
+clocks fell between 538.3 and 637.7 ps after the core_clk edge at SS and
+between 344.9 and 419.4 ps at FF, and the four lane clocks' falling edges at
+the pins lay within 13.4 ps of each other at SS (26.4 ps on top-19 eco2),
+inside the 250 ps that the interface allows. These
 figures come from ``doc/lane_skew.csv`` and the clock report of the same run.
 
 DAC lanes
@@ -86,11 +88,11 @@ therefore centred on the rising edge of ``lane_fclk[a]``, half a period
 the core domain is in reset the lanes carry zero and the lane clocks keep
 running.
 
-The measured skew of every bit is in :doc:`lane_skew`. On top-19 eco2 the
-worst bit changed 32.8 ps before its clock's falling edge (lane 0, bit 37,
-SS) and the latest 10.9 ps after it (lane 0, bit 4, SS). Both are inside
-the 40 ps that the DAC needs; against sign-off's tighter window lane 0 misses
-by under 1 ps at SS (see :doc:`lane_skew`).
+The measured skew of every bit is in :doc:`lane_skew`. On top-19 eco6 the
+worst bit changed 31.5 ps before its clock's falling edge (lane 2, bit 37,
+SS) and the latest 9.0 ps after it (lane 3, bit 4, SS). Both are inside
+the 40 ps that the DAC needs, and every lane is inside sign-off's tighter
+window at SS and FF, by 0.5 ps at the least (see :doc:`lane_skew`).
 
 Lane constraints
 ~~~~~~~~~~~~~~~~
@@ -307,17 +309,18 @@ Sign-off status
 ---------------
 
 The partition ``duc_band`` is signed off (SIGNOFF PASS, run band-7). The top
-``loquat_duc`` is not. Its second ECO round (run top-19 eco2) is SIGNOFF
-OPEN in a full recorded sign-off: 26 checks pass, among them DRC, LVS,
-routing, equivalence, gate simulation, IR drop (VDD 1.47%, VSS 1.60%),
-crossings, grid, power and all register setup and hold in func and shift.
-Open are lane 0's window at SS (setup -0.9 ps, hold -0.8 ps), the port
-registers at FF (47.4 ps from their mean against 46.5 ps) and 5 slew pins,
-four of them at the far ends of the clock tap nets. A third round passes
-lane 0 in sign-off's slack check (run top-19 eco3, not fully signed off).
-The open items and their causes are listed in ``signoff/pending`` and
-runs/top_eco2.rst. Views handed off before the top
-is signed off are for floor planning and early integration only.
+``loquat_duc`` passes the sign-off command on its fifth ECO round (run
+top-19 eco5, SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv): every
+setup and hold item in func and shift at SS, TT and FF with the lane ports
+(worst setup +0.98 ps, hold +0.53 ps), port registers within 37.5 ps of
+their mean, no slew over the limit, DRC, LVS, routing, equivalence, gate
+simulation, IR drop (VDD 1.47%, VSS 1.59%) and power (243.05 mW). The block
+is not yet released. The project's own flat timing of both netlists still
+misses hold at FF by up to 8.0 ps on band inputs in shift and 4.7 ps on
+one partition-to-column path, and its flat clock skew is 117.6 ps against
+100 ps. Both rows are in ``signoff/pending``, with the record
+runs/top_eco456.rst. Views handed off before the release are for floor
+planning and early integration.
 
 Hand-off views
 --------------

@@ -97,12 +97,18 @@ run name from ``LANE_SKEW_RUN``, for example::
 Results
 -------
 
-The figures below are from run top-19 eco3, the third ECO round's final
-database (``eco3/6_final.odb``, md5 9cf2240ba5b5) and SPEF with the rebuilt
-band-7 partition views, at commit 7d6247f. The round resized 23 of lane 0's
-port buffers and its third forwarded-clock cell and left the lane net alone
-(runs/top_eco3.rst). The worked example above is from the earlier run
-top-18.
+The figures below are from run top-19 eco6, the sixth ECO round's final
+database (``eco6/6_final.odb``, md5 9096b5b0a974) and SPEF with the rebuilt
+band-7 partition views, at commit 7cf39d4 (runs/top_eco456.rst); the fifth
+round's database, signed off in full, gave the same tables, as the sixth
+round changed no lane cell or clock net. Against the third round's tables
+only lane 3's earliest bit at SS moved (-31.2 to -31.1 ps). The third round (run top-19 eco3,
+runs/top_eco3.rst) resized 23 of lane 0's port buffers and its third
+forwarded-clock cell. The fifth round's clock trim padded each lane's group,
+its 64 flops and its forwarded-clock chain together, ahead of the split, so
+every bit's skew is within 0.1 ps of eco3's while the lanes' absolute
+arrivals moved. The
+worked example above is from the earlier run top-18.
 
 Each lane's earliest and latest bit, in ps after the falling edge of its
 ``lane_fclk``, with the margin to the DAC's 40 ps and to sign-off's window.
@@ -121,6 +127,6 @@ is 0.5 ps (lane 2, bit 37, early at SS). In top-19 eco2, before the round,
 lane 0 missed sign-off's window at SS by 0.8 ps early and 0.9 ps late
 (-32.8 ps on bit 37, +10.9 ps on bit 4); it is now -31.3 / +6.9 ps.
 
-The lane clocks themselves fall between 538.5 and 652.3 ps after the
-core_clk edge at SS and between 345.0 and 444.7 ps at FF (the ``lane_fclk``
+The lane clocks themselves fall between 538.3 and 637.7 ps after the
+core_clk edge at SS and between 344.9 and 419.4 ps at FF (the ``lane_fclk``
 rows of the table).

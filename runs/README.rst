@@ -18,7 +18,11 @@ round, run with clocks and electrical and not recorded (port registers
 describes it. The row top-19 eco3 (rebuilt) is the full sign-off of the same
 round in the rebuild; its power and levels checks were spoiled by the
 partition's report lying outside build/signoff, and its figures were not
-recorded (see its record).
+recorded (see its record). The rows top-19 eco4 and eco6 are the ECO
+session's own timer on the round's extraction, lane ports out of view (the
+DRC column is the router's count); eco4's tap nets moved two subtrees, which
+round 5 retrimmed. The row top-19 eco5 is the full recorded sign-off of the
+fifth round, SIGNOFF PASS, and the top's final database.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -52,6 +56,9 @@ top-19 eco2 (ECO round 2)  sign-off     -0.9      -2.3      -0.8      -         
 top-19 eco3 (ECO round 3)  sign-off sl. +0.98     0.0       +0.53     -         -     -           `top_eco2`_
 band-7 (rebuilt)           sign-off     +78.0     0.0       +5.75 FF  0         0     5,653       `rebuild`_
 top-19 eco3 (rebuilt)      sign-off     +0.98     0.0       +0.53     -         0     5,155       `top_eco3`_
+top-19 eco4 (ECO round 4)  ECO timer    -45.6     -         -95.3     -         0     -           `top_eco456`_
+top-19 eco5 (ECO round 5)  sign-off     +0.98     0.0       +0.53     -         0     5,188       `top_eco456`_
+top-19 eco6 (ECO round 6)  ECO timer    +9.5      0.0       +10.0 FF  -         0     -           `top_eco456`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
@@ -64,6 +71,7 @@ top-19 eco3 (rebuilt)      sign-off     +0.98     0.0       +0.53     -         
 .. _first_full_pass: first_full_pass.rst
 .. _top_clock_balance: top_clock_balance.rst
 .. _top_power_grid: top_power_grid.rst
+.. _top_eco456: top_eco456.rst
 .. _top_closure: top_closure.rst
 .. _top_eco: top_eco.rst
 .. _top_eco2: top_eco2.rst

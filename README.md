@@ -10,9 +10,8 @@ as a top `loquat_duc` with eight copies of one hardened partition `duc_band`.
 
 ![routed top](runs/top_route.png)
 
-The picture is the routed top after its third ECO round (run top-19 eco3,
-drawn by scripts/layout_png.py; at this scale it is byte for byte the
-picture of eco2): four
+The picture is the routed top after its sixth ECO round (run top-19 eco6,
+drawn by scripts/layout_png.py): four
 columns, each with two upright SRAMs at its outer ends and two partitions
 between them, under the M8 supply straps.
 
@@ -24,26 +23,26 @@ the others from the project's own checks on the same layout (`make checks`).
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition: setup +78.0 ps at SS, hold +5.75 ps at FF | band-7 |
-| | | top: every sign-off slack item passes in func and shift at SS, TT and FF, the lane ports included (worst setup +0.98 ps, hold +0.53 ps) | top-19 eco3 |
-| | | flat, both netlists (own): setup passes everywhere (worst +1.0 ps at SS); hold at FF -0.5 ps in func and shift (partition scan output to the lockup latch of chain 14) and -2.5 ps in shift (band6_valid input); SS and TT pass in both modes | top-19 eco3 |
+| | | top: every sign-off slack item passes in func and shift at SS, TT and FF, the lane ports included (worst setup +0.98 ps, hold +0.53 ps) | top-19 eco6 |
+| | | flat, both netlists (own): setup passes everywhere (worst +1.0 ps at SS); hold passes in func at SS, TT and FF (+0.5, +6.6, +5.1 ps) and in shift at SS and TT (+14.2, +6.3 ps); shift at FF misses by 1.4 ps on the band4_valid input | top-19 eco6 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition output to lane pins | at most 4 cycles, equal on all lanes | 3 cycles on all four lanes | top bench on the RTL; `make check-netlist` (top-19) |
 | partition cells | planned 27,000, size ratio 1.5 | 40,958 after synthesis | band-7 |
-| top's own cells | planned 15,000, size ratio 1.5 of 30,000 | 24,778 after synthesis, 30,019 placed and routed; the two ECO rounds bring it to 33,402 (clock trim, delay cells and repairs) | top-19, top-19 eco2 |
+| top's own cells | planned 15,000, size ratio 1.5 of 30,000 | 24,778 after synthesis, 30,019 placed and routed; the ECO rounds bring it to 34,009 (clock trim, delay cells and repairs) | top-19, top-19 eco6 |
 | partition utilization | 58% | 58.2% | band-7 |
 | outline | at most 10,250 um2 (partition), 172,200 um2 (top) | 10,246 um2; 903.15 x 190.62 um, 172,158 um2 (4.7:1) | band-7, top-19 |
 | SLVT share | at most 32% | partition 6.9%, top 1.8% | band-7, top-19 |
 | FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
 | NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
 | partition clock tree | insertion 350 ps, skew 80 ps at SS | 239.1 ps, 30.6 ps | band-7 |
-| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 581.9 ps, skew 111.4 ps (missed), as in eco2 | top-19 eco3 |
-| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | sign-off: 38.3 ps at SS and 44.3 ps at TT pass, 47.4 ps at FF missed (58 of 1,328 over); own check: 47.5 ps at FF against 40 ps | top-19 eco3 |
-| lane clock spread | within 250 ps | 26.4 ps at SS | top-19 eco2 |
-| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps | top-19 eco3 |
-| clock pin slew | 60 ps at TT | partition 22.2 ps; top 53.9 ps | band-7, top-19 eco3 |
-| signal slew | 320 ps | top: 4 pins over at SS, TT and FF, all at the far ends of two clock tap nets, worst 382.9 ps (missed) | top-19 eco3 |
-| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.60% | band-7, top-19 eco3 |
-| DRC, LVS | clean | partition clean; top DRC clean (sign-off `drc`, 3,239 s), LVS and routing clean | band-7, top-19 eco3 |
+| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 571.6 ps, skew 117.6 ps (missed) | top-19 eco6 |
+| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | sign-off: 31.7 ps at SS, 35.7 ps at TT, 37.5 ps at FF; own check: 31.9, 35.8 and 37.6 ps | top-19 eco6 |
+| lane clock spread | within 250 ps | 13.4 ps at SS, 22.4 ps at FF (own check) | top-19 eco6 |
+| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps | top-19 eco6 |
+| clock pin slew | 60 ps at TT | partition 22.2 ps; top 53.9 ps | band-7, top-19 eco6 |
+| signal slew | 320 ps | top: no pin over; worst 319.8 ps at SS (`_35956_/A1`) | top-19 eco6 |
+| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.59% | band-7, top-19 eco5 |
+| DRC, LVS | clean | partition clean; top DRC clean (sign-off `drc`, 364 windows, 5,846 s), LVS and routing clean | band-7, top-19 eco5 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
 Run records are in [runs/](runs/README.rst): the clock tree trials in
@@ -55,8 +54,13 @@ top in [runs/top_closure.rst](runs/top_closure.rst). The lane report is
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
-[doc/plan.rst](doc/plan.rst)).
+Both levels pass the sign-off command: the partition `duc_band` (SIGNOFF
+PASS, run band-7) and the top `loquat_duc` (SIGNOFF PASS on run top-19 eco5, `signoff run --record` at commit d5787f4, figures in [runs/signoff.csv](runs/signoff.csv); the final round 6 passes sign-off's slack, clocks and electrical, and its full run is under way). The design is
+**not yet released**. The project's own flat checks still fail, on the
+flat clock skew and on 1.4 ps of shift hold at FF (both rows in
+[signoff/pending](signoff/pending)), and the release run from a clean
+checkout has not been made (see Release). The RTL is frozen at commit
+4c8d6b6 (see [doc/plan.rst](doc/plan.rst)).
 
 - The partition `duc_band` passes sign-off (SIGNOFF PASS, run band-7).
 - The top `loquat_duc` was rebuilt in a second pass (run top-19) with a clock
@@ -86,9 +90,7 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   FF; the lane report, the netlist checks and the scan shift simulation pass.
 - A third round (`make loquat_duc-eco3`, [runs/top_eco3.rst](runs/top_eco3.rst),
   run top-19 eco3) resizes lane 0's late-bit port buffers and a
-  forwarded-clock cell and delays seven more lockup latches. It is now the
-  top's final database (`make`, `make signoff`, `make checks`,
-  `make handoff`). Its full sign-off in the rebuild passes every slack item
+  forwarded-clock cell and delays seven more lockup latches. Its full sign-off in the rebuild passes every slack item
   in both modes at every corner, lane 0 included (setup +0.98 ps, hold
   +0.53 ps), with DRC, LVS, routing, equivalence, gate simulation and scan
   shift passing. Open: the port registers at FF (47.4 ps against 46.5 ps)
@@ -96,9 +98,37 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
   That run's power and levels checks failed because the partition's own
   run had been written outside build/signoff, so its figures were not
   recorded; run again once the partition's report was in place, levels,
-  power (243.0 mW) and IR (VDD 1.47%, VSS 1.60%) pass. Two rounds for the tap nets (M6 and M7, then a retrim) are
-  written and have not been run.
-- The build folder of these runs was lost with its machine. A rebuild from
+  power (243.0 mW) and IR (VDD 1.47%, VSS 1.60%) pass.
+- Rounds 4 and 5 ([runs/top_eco456.rst](runs/top_eco456.rst)) reroute the
+  tap nets `clk_tap1` and `clk_tap3` on M6 and M7 (round 4), then retrim the
+  clock tree at 12 ps tolerance. Round 5 also adds delay cells ahead of the
+  even chains' lockup latches and 13 band-input FIFO registers. The full
+  recorded sign-off of round 5 (run top-19 eco5, commit d5787f4) gives
+  **SIGNOFF PASS** with 29 checks passing. The port registers are now within
+  37.5 ps of the mean at FF (limit 46.5 ps), and no pin breaks the slew
+  limit (worst 319.8 ps against 320 ps). Slack with the lanes is unchanged
+  (+0.98 / +0.53 ps). DRC is clean on 364 windows in 5,846 s, and LVS,
+  routing, equivalence, gate simulation, IR (VDD 1.47%, VSS 1.59%) and power
+  (243.05 mW) pass.
+  `make checks` on round 5: the lane report, the netlists and the per-level
+  clock reports pass (port registers 31.9, 35.9 and 37.6 ps against 40 ps).
+  The flat clock skew (117.6 ps) and flat hold at FF (-8.0 ps in shift and
+  -2.3 ps in func on band inputs, -4.7 ps at the partition boundary) fail.
+  Sign-off times the top with the partition's timing views, so its port
+  budgets count from the mean arrival of the top's 5,189 registers. The flat
+  check's mean includes the partitions' earlier registers, and is 26 to 27 ps
+  earlier in one-corner sessions.
+- Round 6 (run top-19 eco6, same record) adds the 79 delay edits that
+  scripts/flat_hold_edits.py wrote from the flat check's endpoint lists of
+  eco5, with no clock trim. It is the top's final database (`make`,
+  `make signoff`, `make checks`, `make handoff`). Its `signoff run --only
+  slack,clocks,electrical` passes with round 5's figures; its full recorded
+  sign-off was started at commit 7cf39d4.
+  `make checks` on it: the flat timing passes everywhere but shift at FF.
+  There it misses 1.4 ps on `band4_valid`, where the round's hold-buffer
+  removal undid its own delay cell. The flat clock skew stays at 117.6 ps;
+  the lane report, the netlists and the clock reports pass.
+- The build folder of the first runs was lost with its machine. A rebuild from
   the committed files (`make loquat_duc-eco3 TOP_THREADS=14`,
   [runs/rebuild.rst](runs/rebuild.rst)) reproduced the partition: its
   sign-off (not recorded) gave SIGNOFF PASS with band-7's figures. The top
@@ -113,9 +143,12 @@ The design is **not signed off**. The RTL is frozen at commit 4c8d6b6 (see
 
 No release has been made. Version 1.0 will be the commit from which a
 clean-checkout `make signoff` gives SIGNOFF PASS at both levels and
-`make handoff` builds the views, with that run recorded in runs/. Until then
-the top is not signed off, and the open items are those in
-[signoff/pending](signoff/pending).
+`make handoff` builds the views, with that run recorded in runs/. Both
+levels now pass the sign-off command on the build folder that the committed
+files rebuilt (run top-19 eco5), but the clean-checkout run, about seven
+hours long, has not been made, and the project's own flat checks fail (the
+rows of [signoff/pending](signoff/pending)). Until both are done the
+design is not released.
 
 ## Tools
 
@@ -155,8 +188,10 @@ runs in `make signoff`, not in CI.
 | `make loquat_duc-eco` | first ECO round on the routed top: clock retrim, slew, hold and setup repair, M9 straps split; final views in the eco variant (runs/top_eco.rst) |
 | `make loquat_duc-eco2` | second ECO round on the first's result: trim of lanes, registers and read registers, listed delay cells and resizes (flow/loquat_duc/eco2_edits.txt), hold buffers off setup-failing paths, repairs; views in the eco2 variant (runs/top_eco2.rst) |
 | `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route (each later round has such a target) |
-| `make loquat_duc-eco3`, `-eco4`, `-eco5` | later rounds (round 3 is the final one, runs/top_eco3.rst; rounds 4 and 5 not run): lane 0 and lockup edits (eco3_edits.txt), tap nets on M6 and M7 (eco4_edits.txt), retrim (runs/top_eco2.rst); `make` and `make signoff` stop at eco3, the final round |
+| `make loquat_duc-eco3` to `-eco6` | later rounds: lane 0 and lockup edits (eco3_edits.txt, runs/top_eco3.rst); tap nets on M6 and M7 (eco4_edits.txt), retrim with lockup and band-input delays (eco5_edits.txt), flat hold delays (eco6_edits.txt) (runs/top_eco456.rst); `make` and `make signoff` stop at eco6, the final round; `TOP_THREADS` is 14, as each stage's stamp counts it |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
+| `make checks-selftest` | each own check run once on a spoiled input, which it must fail: a moved lane port buffer, a partition SPEF cut short, a 1 ps skew limit, a 1% SLVT limit with 2 lane stages (all four passed on eco3 in this session, log not committed) |
+| `make -f scripts/checks.mk flat-hold-edits` | the flat check's endpoint lists at FF, TT and SS and the delay edits that scripts/flat_hold_edits.py makes of them, in build/checks/flat_hold_edits |
 | `make lane-skew-table LANE_SKEW_RUN=<run>` | per-bit lane skew at SS and FF in doc/lane_skew.csv |
 | `make handoff` | hand-off views of both levels in build/handoff (`HANDOFF_OUT`), see doc/integration.rst |
 | `make bench-counter-limit` | top bench run with the partition counters loaded near saturation |
