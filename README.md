@@ -174,7 +174,8 @@ CI passed on commit c8a545b in 1,415 s (24 minutes) on this machine's 15 cores,
 from a clean checkout with an empty HOME, on commit 5904e6c in 3,460 s
 while a 14-thread detailed route shared the machine, on commit 9b2f503 in
 1,394 s (23 minutes) beside the partition's 6-thread flow, and on commit
-fe3d4a3 in 1,798 s beside a sign-off run. The top's floor plan check needs the top placed, so it
+fe3d4a3 in 1,798 s beside a sign-off run, and on commit 7cf39d4 in
+1,965 s (33 minutes) beside the top's full sign-off run. The top's floor plan check needs the top placed, so it
 runs in `make signoff`, not in CI.
 
 ## Building
