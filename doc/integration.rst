@@ -309,16 +309,16 @@ Sign-off status
 ---------------
 
 The partition ``duc_band`` is signed off (SIGNOFF PASS, run band-7). The top
-``loquat_duc`` passes the sign-off command on its fifth ECO round (run
-top-19 eco5, SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv): every
+``loquat_duc`` passes the sign-off command on its sixth ECO round (run
+top-19 eco6, SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; the
+fifth round passed as well): every
 setup and hold item in func and shift at SS, TT and FF with the lane ports
 (worst setup +0.98 ps, hold +0.53 ps), port registers within 37.5 ps of
 their mean, no slew over the limit, DRC, LVS, routing, equivalence, gate
-simulation, IR drop (VDD 1.47%, VSS 1.59%) and power (243.05 mW). The block
+simulation, IR drop (VDD 1.47%, VSS 1.59%) and power (243.06 mW). The block
 is not yet released. The project's own flat timing of both netlists still
-misses hold at FF by up to 8.0 ps on band inputs in shift and 4.7 ps on
-one partition-to-column path, and its flat clock skew is 117.6 ps against
-100 ps. Both rows are in ``signoff/pending``, with the record
+misses shift hold at FF by 1.4 ps on the ``band4_valid`` input, and its
+flat clock skew is 117.6 ps against 100 ps. Both rows are in ``signoff/pending``, with the record
 runs/top_eco456.rst. Views handed off before the release are for floor
 planning and early integration.
 

@@ -21,8 +21,9 @@ partition's report lying outside build/signoff, and its figures were not
 recorded (see its record). The rows top-19 eco4 and eco6 are the ECO
 session's own timer on the round's extraction, lane ports out of view (the
 DRC column is the router's count); eco4's tap nets moved two subtrees, which
-round 5 retrimmed. The row top-19 eco5 is the full recorded sign-off of the
-fifth round, SIGNOFF PASS, and the top's final database.
+round 5 retrimmed. The rows top-19 eco5 and eco6 (sign-off) are the full
+recorded sign-offs of those rounds, both SIGNOFF PASS; round 6 is the top's
+final database.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -59,6 +60,7 @@ top-19 eco3 (rebuilt)      sign-off     +0.98     0.0       +0.53     -         
 top-19 eco4 (ECO round 4)  ECO timer    -45.6     -         -95.3     -         0     -           `top_eco456`_
 top-19 eco5 (ECO round 5)  sign-off     +0.98     0.0       +0.53     -         0     5,188       `top_eco456`_
 top-19 eco6 (ECO round 6)  ECO timer    +9.5      0.0       +10.0 FF  -         0     -           `top_eco456`_
+top-19 eco6 (ECO round 6)  sign-off     +0.98     0.0       +0.53     -         0     5,197       `top_eco456`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst

@@ -184,7 +184,24 @@ The items read as on round 5: lane ports +0.98 / +0.53 ps, port registers
 clock net and no lane cell. Round 6 then became the final database (commit
 7cf39d4), and its full recorded sign-off is below.
 
-The full recorded sign-off of round 6 was started at commit 7cf39d4.
+``signoff run signoff/loquat_duc.toml --record -j 8`` at commit 7cf39d4, the
+configuration reading round 6, with the same partition report:
+
+::
+
+    PASS  slack        42 of 42 items passed, 315 s
+    PASS  clocks       13 of 13 items passed, 984 s
+    PASS  mutants      2 of 2 items passed, 1950 s
+    PASS  drc          3 of 3 items passed, 4204 s
+    figures: bench_lane_samples_per_cycle=2 bench_cycles=11671 synth_cells=24778 die_area_um2=1.7216e+05 core_area_um2=1.6931e+05 cell_area_um2=5197.4 wire_length_um=3.1885e+05 power_mw=243.06 period_ns=0.93 setup_slack_ns=0.000979 hold_slack_ns=0.00053 timed_endpoints=23708 exceptions=19 excepted_endpoints=932 max_delays_ns=4.93 multicycles=-1
+    SIGNOFF PASS loquat_duc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes, as on round 5. DRC is clean on 364 windows (4,204 s,
+next to CI), with LVS, routing, equivalence and gate simulation. IR is VDD
+1.47% and VSS 1.59%, power 243.06 mW, and cell area 5,197.4 um2.
+runs/signoff.csv now holds this run's figures. Round 5's differed only in
+cell area (5,187.7 um2), wire length and power (243.05 mW). Round 6 is the
+top's final, signed-off database.
 
 Lane report and scan
 --------------------

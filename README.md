@@ -41,8 +41,8 @@ the others from the project's own checks on the same layout (`make checks`).
 | lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps | top-19 eco6 |
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 53.9 ps | band-7, top-19 eco6 |
 | signal slew | 320 ps | top: no pin over; worst 319.8 ps at SS (`_35956_/A1`) | top-19 eco6 |
-| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.59% | band-7, top-19 eco5 |
-| DRC, LVS | clean | partition clean; top DRC clean (sign-off `drc`, 364 windows, 5,846 s), LVS and routing clean | band-7, top-19 eco5 |
+| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.59% | band-7, top-19 eco6 |
+| DRC, LVS | clean | partition clean; top DRC clean (sign-off `drc`, 364 windows, 4,204 s), LVS and routing clean | band-7, top-19 eco6 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
 Run records are in [runs/](runs/README.rst): the clock tree trials in
@@ -55,7 +55,7 @@ top in [runs/top_closure.rst](runs/top_closure.rst). The lane report is
 ## Status
 
 Both levels pass the sign-off command: the partition `duc_band` (SIGNOFF
-PASS, run band-7) and the top `loquat_duc` (SIGNOFF PASS on run top-19 eco5, `signoff run --record` at commit d5787f4, figures in [runs/signoff.csv](runs/signoff.csv); the final round 6 passes sign-off's slack, clocks and electrical, and its full run is under way). The design is
+PASS, run band-7) and the top `loquat_duc` (SIGNOFF PASS, run top-19 eco6, `signoff run signoff/loquat_duc.toml --record` at commit 7cf39d4, figures in [runs/signoff.csv](runs/signoff.csv); the round before it, top-19 eco5, passed too). The design is
 **not yet released**. The project's own flat checks still fail, on the
 flat clock skew and on 1.4 ps of shift hold at FF (both rows in
 [signoff/pending](signoff/pending)), and the release run from a clean
@@ -121,9 +121,10 @@ checkout has not been made (see Release). The RTL is frozen at commit
 - Round 6 (run top-19 eco6, same record) adds the 79 delay edits that
   scripts/flat_hold_edits.py wrote from the flat check's endpoint lists of
   eco5, with no clock trim. It is the top's final database (`make`,
-  `make signoff`, `make checks`, `make handoff`). Its `signoff run --only
-  slack,clocks,electrical` passes with round 5's figures; its full recorded
-  sign-off was started at commit 7cf39d4.
+  `make signoff`, `make checks`, `make handoff`). Its full recorded sign-off
+  (commit 7cf39d4) gives **SIGNOFF PASS**, 29 checks, with round 5's slack,
+  clock and slew figures; DRC clean on 364 windows (4,204 s), IR VDD 1.47%,
+  VSS 1.59%, power 243.06 mW, cell area 5,197.4 um2.
   `make checks` on it: the flat timing passes everywhere but shift at FF.
   There it misses 1.4 ps on `band4_valid`, where the round's hold-buffer
   removal undid its own delay cell. The flat clock skew stays at 117.6 ps;
@@ -145,7 +146,7 @@ No release has been made. Version 1.0 will be the commit from which a
 clean-checkout `make signoff` gives SIGNOFF PASS at both levels and
 `make handoff` builds the views, with that run recorded in runs/. Both
 levels now pass the sign-off command on the build folder that the committed
-files rebuilt (run top-19 eco5), but the clean-checkout run, about seven
+files rebuilt (run top-19 eco6), but the clean-checkout run, about seven
 hours long, has not been made, and the project's own flat checks fail (the
 rows of [signoff/pending](signoff/pending)). Until both are done the
 design is not released.
