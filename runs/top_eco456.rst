@@ -11,6 +11,14 @@ been written for these (flow/loquat_duc/eco.mk); round 6 was written in this
 run for what round 5 left. All three ran on the build folder of the rebuild
 (`rebuild`_), each with ``make loquat_duc-ecoN TOP_THREADS=14``.
 
+In short: round 4 removed the slew misses and round 5's retrim brought the
+port registers within the limit. The full recorded sign-off of round 5
+gives SIGNOFF PASS. Round 6 then mended all but one of the flat hold misses
+that round 5's retrim had opened. Its full recorded sign-off also gives
+SIGNOFF PASS, and it is the top's final database. Open in the own checks:
+the flat clock skew (117.6 ps against 100 ps) and 1.4 ps of flat shift hold
+at FF on ``band4_valid``.
+
 .. _top_eco3: top_eco3.rst
 .. _rebuild: rebuild.rst
 
