@@ -50,7 +50,7 @@ check_flat_libs = $(call check_cells,$(1),LVT RVT SLVT) $(check_sram)
 check_band_libs = $(call check_cells,$(1),LVT RVT SLVT)
 
 .PHONY: checks check-lane-skew lane-skew-table check-flat-timing check-clock-report check-netlist \
-	checks-trial-inputs checks-trial checks-selftest flat-hold-edits
+	checks-trial-inputs checks-trial checks-selftest flat-hold-edits clock-ends
 
 # All four, one after another, each with its own sessions side by side
 checks:
@@ -257,3 +257,19 @@ flat-hold-edits:
 flat-hold-list-%:
 	-@CHECK_ENDPOINT_LIST=$(CHECK_EDITS)/flat_$*.csv $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) \
 		check-flat-timing-$* CHECK_OUT=$(CHECK_EDITS)
+
+# Flat clock arrivals by register group with their slack in and out, and the
+# clock paths of the earliest and latest registers (scripts/clock_ends.tcl),
+# at SS and FF in build/checks/clock_ends: a diagnostic for the flat skew,
+# with no limit of its own. The report is written only by a complete session.
+clock-ends:
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k -j 2 --output-sync=target clock-ends-SS clock-ends-FF
+
+clock-ends-%:
+	@mkdir -p $(CHECK_OUT)/clock_ends
+	@rm -f $(CHECK_OUT)/clock_ends/clock_ends_$*.txt
+	@cd $(CHECK_ROOT) && CHECK_CORNER=$* CHECK_OUT=$(CHECK_OUT)/clock_ends CHECK_LIBS="$(call check_flat_libs,$*)" \
+		sta -threads 1 -no_init -no_splash -exit scripts/clock_ends.tcl > $(CHECK_OUT)/clock_ends/$*.log 2>&1; \
+	if ! test -s $(CHECK_OUT)/clock_ends/clock_ends_$*.txt; then \
+		tail -20 $(CHECK_OUT)/clock_ends/$*.log; echo "FAIL clock-ends $*: no report"; exit 1; fi
+	@cat $(CHECK_OUT)/clock_ends/clock_ends_$*.txt
