@@ -65,11 +65,13 @@ proc clock_path {pin} {
     set path {}
     set current [get_pins $pin]
     for {set depth 0} {$depth < 64} {incr depth} {
+        # The net's driver at the pin's own level; the path stops at a
+        # partition's clock pin
         set net [get_nets -quiet -of_objects $current]
         if {$net eq ""} {
             break
         }
-        set driver [get_pins -quiet -leaf -of_objects $net -filter "direction==output"]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $driver] != 1} {
             break
         }
@@ -97,7 +99,8 @@ proc worst_slack_of {args} {
     if {[llength $paths] == 0} {
         return "-"
     }
-    return [format "%.1f" [expr {1000.0 * [get_property [lindex $paths 0] slack]}]]
+    # The kit's Liberty is in ps, so the path's slack is too.
+    return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
 set report [file join $check_out clock_ends_$check_corner.txt]
@@ -124,8 +127,9 @@ foreach row [lsort -real -index 1 $ranked_groups] {
     if {[string match u_band* $group]} {
         set slacks {- - - -}
     } else {
-        set slacks [list [worst_slack_of -from $pins -path_delay max] [worst_slack_of -to $pins -path_delay max] \
-            [worst_slack_of -from $pins -path_delay min] [worst_slack_of -to $pins -path_delay min]]
+        set cells [get_cells -of_objects $pins]
+        set slacks [list [worst_slack_of -from $cells -path_delay max] [worst_slack_of -to $cells -path_delay max] \
+            [worst_slack_of -from $cells -path_delay min] [worst_slack_of -to $cells -path_delay min]]
     }
     puts $out [format "%-26s %6d %8.1f %8.1f %8.1f   %9s %9s %9s %9s" $group [llength $pins] $low $mean $high {*}$slacks]
 }
