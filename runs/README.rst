@@ -23,7 +23,8 @@ session's own timer on the round's extraction, lane ports out of view (the
 DRC column is the router's count); eco4's tap nets moved two subtrees, which
 round 5 retrimmed. The rows top-19 eco5 and eco6 (sign-off) are the full
 recorded sign-offs of those rounds, both SIGNOFF PASS; round 6 is the top's
-final database.
+final database. The row band-7 (third rebuild) is the partition of the
+unfinished release run, checked by its own sign-off run (not recorded).
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -61,6 +62,7 @@ top-19 eco4 (ECO round 4)  ECO timer    -45.6     -         -95.3     -         
 top-19 eco5 (ECO round 5)  sign-off     +0.98     0.0       +0.53     -         0     5,188       `top_eco456`_
 top-19 eco6 (ECO round 6)  ECO timer    +9.5      0.0       +10.0 FF  -         0     -           `top_eco456`_
 top-19 eco6 (ECO round 6)  sign-off     +0.98     0.0       +0.53     -         0     5,197       `top_eco456`_
+band-7 (third rebuild)     sign-off     +78.0     0.0       +5.75 FF  0         0     5,653       `release_run`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
@@ -79,3 +81,4 @@ top-19 eco6 (ECO round 6)  sign-off     +0.98     0.0       +0.53     -         
 .. _top_eco2: top_eco2.rst
 .. _rebuild: rebuild.rst
 .. _top_eco3: top_eco3.rst
+.. _release_run: release_run.rst

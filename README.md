@@ -59,7 +59,7 @@ PASS, run band-7) and the top `loquat_duc` (SIGNOFF PASS, run top-19 eco6, `sign
 **not yet released**. The project's own flat checks still fail, on the
 flat clock skew and on 1.4 ps of shift hold at FF (both rows in
 [signoff/pending](signoff/pending)), and the release run from a clean
-checkout has not been made (see Release). The RTL is frozen at commit
+checkout was started and has not finished (see Release). The RTL is frozen at commit
 4c8d6b6 (see [doc/plan.rst](doc/plan.rst)).
 
 - The partition `duc_band` passes sign-off (SIGNOFF PASS, run band-7).
@@ -137,19 +137,43 @@ checkout has not been made (see Release). The RTL is frozen at commit
   recorded top-19, and ECO rounds 1 and 2 changed, held and rerouted the same
   numbers of cells and nets as the recorded rounds. The whole chain to round 2 took
   5 hours 11 minutes (18:05 to 23:16).
+- The build folder was lost with its machine a third time. The release run
+  (`make signoff` in a clean clone of commit 67b81a3 with an empty build
+  folder, [runs/release_run.rst](runs/release_run.rst)) started from nothing
+  and is the third rebuild. The partition came out with band-7's figures
+  again (a check run of its sign-off beside the top: SIGNOFF PASS, the
+  `record` check 15 of 15 within 2%), and the top's first routing pass gave
+  the same 8,225 violations as the recorded top-19. The chain to round 6 and
+  both sign-offs take about nine and a half hours, more than one session on
+  this machine, so the run was stopped by the session's end before the ECO
+  rounds were done; its record says where.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
 ## Release
 
-No release has been made. Version 1.0 will be the commit from which a
-clean-checkout `make signoff` gives SIGNOFF PASS at both levels and
-`make handoff` builds the views, with that run recorded in runs/. Both
-levels now pass the sign-off command on the build folder that the committed
-files rebuilt (run top-19 eco6), but the clean-checkout run, about seven
-hours long, has not been made, and the project's own flat checks fail (the
-rows of [signoff/pending](signoff/pending)). Until both are done the
-design is not released.
+No release has been made, and the design is **not signed off** for release:
+two rows of [signoff/pending](signoff/pending) remain, both the project's
+own flat checks on top-19 eco6:
+
+- `flat_clock_skew`: the flat core_clk skew is 117.6 ps at SS against
+  100 ps (insertion 571.6 ps within 600 ps). Its early end is the SRAM read
+  registers of `u_dline3` (454.0 ps), which the plan clocks 60 ps ahead of
+  the registers for the decoder paths into the partitions; its late end is
+  `u_column3.u_stream1`'s FIFO registers (571.6 ps).
+- `flat_timing`: flat hold in shift mode at FF misses by 1.4 ps on
+  `band4_valid` to `u_column2.u_stream0.u_fifo.write_index[1]`, where round
+  6's hold-buffer removal undid its own delay cell. Round 7, one delay cell
+  at that register's D pin, is written and has not been run.
+
+Version 1.0 will be the commit from which a clean-checkout `make signoff`
+gives SIGNOFF PASS at both levels and `make handoff` builds the views, with
+that run recorded in runs/. Both levels pass the sign-off command on the
+build folder that the committed files rebuilt (run top-19 eco6, commit
+7cf39d4). The clean-checkout run was started at commit 67b81a3
+([runs/release_run.rst](runs/release_run.rst)) and has not finished: it
+takes about nine and a half hours, and was stopped with the session. While
+the pending rows remain, `signoff run --release` is not run.
 
 ## Tools
 
@@ -176,7 +200,8 @@ from a clean checkout with an empty HOME, on commit 5904e6c in 3,460 s
 while a 14-thread detailed route shared the machine, on commit 9b2f503 in
 1,394 s (23 minutes) beside the partition's 6-thread flow, and on commit
 fe3d4a3 in 1,798 s beside a sign-off run, and on commit 7cf39d4 in
-1,965 s (33 minutes) beside the top's full sign-off run. The top's floor plan check needs the top placed, so it
+1,965 s (33 minutes) beside the top's full sign-off run, and on commit
+67b81a3 in 1,719 s (29 minutes) beside the partition's flow. The top's floor plan check needs the top placed, so it
 runs in `make signoff`, not in CI.
 
 ## Building
@@ -194,6 +219,7 @@ runs in `make signoff`, not in CI.
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
 | `make checks-selftest` | each own check run once on a spoiled input, which it must fail: a moved lane port buffer, a partition SPEF cut short, a 1 ps skew limit, a 1% SLVT limit with 2 lane stages (all four passed on eco3 in this session, log not committed) |
 | `make -f scripts/checks.mk flat-hold-edits` | the flat check's endpoint lists at FF, TT and SS and the delay edits that scripts/flat_hold_edits.py makes of them, in build/checks/flat_hold_edits |
+| `make -f scripts/checks.mk clock-ends` | flat core_clk arrivals by register group at SS and FF, each group's worst slack in and out, and the clock paths of the earliest and latest registers (a diagnostic for the flat skew, no limit), in build/checks/clock_ends |
 | `make lane-skew-table LANE_SKEW_RUN=<run>` | per-bit lane skew at SS and FF in doc/lane_skew.csv |
 | `make handoff` | hand-off views of both levels in build/handoff (`HANDOFF_OUT`), see doc/integration.rst |
 | `make bench-counter-limit` | top bench run with the partition counters loaded near saturation |
