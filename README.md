@@ -218,7 +218,7 @@ runs in `make signoff`, not in CI.
 | `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route (each later round has such a target) |
 | `make loquat_duc-eco3` to `-eco7` | later rounds (round 7 prepared, not run): lane 0 and lockup edits (eco3_edits.txt, runs/top_eco3.rst); tap nets on M6 and M7 (eco4_edits.txt), retrim with lockup and band-input delays (eco5_edits.txt), flat hold delays (eco6_edits.txt, eco7_edits.txt) (runs/top_eco456.rst); `make` and `make signoff` stop at eco6, the final round; `TOP_THREADS` is 14, as each stage's stamp counts it |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
-| `make checks-selftest` | each own check run once on a spoiled input, which it must fail: a moved lane port buffer, a partition SPEF cut short, a 1 ps skew limit, a 1% SLVT limit with 2 lane stages (all four passed on eco3 in this session, log not committed) |
+| `make checks-selftest` | each own check run once on a spoiled input, which it must fail: a moved lane port buffer, a partition SPEF cut short, a 1 ps skew limit, a 1% SLVT limit with 2 lane stages (all four passed on eco3, log not committed) |
 | `make -f scripts/checks.mk flat-hold-edits` | the flat check's endpoint lists at FF, TT and SS and the delay edits that scripts/flat_hold_edits.py makes of them, in build/checks/flat_hold_edits |
 | `make -f scripts/checks.mk clock-ends` | flat core_clk arrivals by register group at SS and FF, each group's worst slack in and out, and the clock paths of the earliest and latest registers (a diagnostic for the flat skew, no limit), in build/checks/clock_ends |
 | `make lane-skew-table LANE_SKEW_RUN=<run>` | per-bit lane skew at SS and FF in doc/lane_skew.csv |
