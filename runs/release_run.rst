@@ -22,8 +22,8 @@ Where it stopped
 
 A session on this machine ends after eight hours and ends its runs with it,
 and the chain to the final round and its sign-off takes about nine and a
-half hours (partition 1 h 42 min, top to the routed database about
-2 h 45 min, six ECO rounds of 37 to 50 minutes, then both sign-offs and the
+half hours (partition 1 h 42 min, top to the routed database 2 h 55 min
+here and 2 h 33 min in the second rebuild, six ECO rounds of 37 to 50 minutes, then both sign-offs and the
 own checks). This run was therefore stopped by the end of the session, just
 after ECO round 1 had finished (stamp at 14:12) and round 2 had started; the
 stage it was in leaves no stamp and runs again. If the build folder survives,
