@@ -97,9 +97,15 @@ run name from ``LANE_SKEW_RUN``, for example::
 Results
 -------
 
-The figures below are from run top-19 eco6, the sixth ECO round's final
-database (``eco6/6_final.odb``, md5 9096b5b0a974) and SPEF with the rebuilt
-band-7 partition views, at commit 7cf39d4 (runs/top_eco456.rst); the fifth
+The committed table is from the release run (runs/release_run.rst): the
+sixth ECO round's final database as a clean checkout of commit 67b81a3
+rebuilt it (``eco6/6_final.odb``, md5 d3250d979b4f) and its SPEF, with the
+partition views of the same run, written by
+``make -f scripts/checks.mk lane-skew-table LANE_SKEW_RUN="release run
+(top-19 eco6)"`` in that checkout. Every one of its 520 rows is the same as
+in the table of run top-19 eco6 at commit 7cf39d4 (database md5
+9096b5b0a974, runs/top_eco456.rst); only the first line, which names the
+database, commit and run, differs. Of run top-19 eco6: the fifth
 round's database, signed off in full, gave the same tables, as the sixth
 round changed no lane cell or clock net. Against the third round's tables
 only lane 3's earliest bit at SS moved (-31.2 to -31.1 ps). The third round (run top-19 eco3,
