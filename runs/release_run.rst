@@ -17,6 +17,26 @@ the recorded runs. No later commit changes an input of a flow stage (the
 later commits add a diagnostic script and its target, and documents), so the
 stamps written by this run serve a checkout of a later commit.
 
+Result
+------
+
+- ``make signoff``'s chain rebuilt both levels from the committed files of
+  commit 67b81a3 in an empty build folder, over two sessions (below), and
+  every stage gave the figures of the recorded runs (band-7 and top-19
+  eco6).
+- Sign-off: **SIGNOFF PASS duc_band** (27 checks) and **SIGNOFF PASS
+  loquat_duc** (29 checks).
+- The recipe's own checks: ``xcheck``, the floor plan and scan checks, the
+  scan shift simulations and ``make checks-selftest`` pass. ``make checks``
+  fails on the two rows of signoff/pending and on nothing else: the flat
+  core_clk skew (117.6 ps at SS against 100 ps) and flat hold in shift at
+  FF (-1.4 ps on ``band4_valid``).
+- ``make handoff`` built every view, and its lane SDC check passed.
+- Lane report: every bit within 40 ps at SS and FF; worst -31.5 ps at SS
+  (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37).
+- With two pending rows, ``signoff run --release`` was not run, and the
+  design is not signed off for release.
+
 Two sessions
 ------------
 
@@ -136,6 +156,100 @@ Round 4 only moves the two tap nets to M6 and M7, which shifts two
 subtrees (its worst hold is -95.3 ps at SS, the recorded round's figure);
 round 5 retrims them, as recorded. Round 6's +9.5 ps and +10.0 ps
 are the figures of the recorded round 6.
+
+Sign-off of the top (second session)
+------------------------------------
+
+The recipe's line for the top, ``signoff run signoff/loquat_duc.toml -j 8``,
+18:25 to 19:27 beside the own checks, the hand-off views and a trial of the
+next ECO round (not part of this run), read the partition's report of the
+line above::
+
+    PASS  slack        42 of 42 items passed, 162 s
+    PASS  clocks       13 of 13 items passed, 478 s
+    PASS  power        5 of 5 items passed, 611 s
+    PASS  gatesim      22 of 22 items passed, 629 s
+    PASS  lvs          7 of 7 items passed, 1021 s
+    PASS  ir           2 of 2 items passed, 1075 s
+    PASS  mutants      2 of 2 items passed, 1448 s
+    PASS  drc          3 of 3 items passed, 3623 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_lane_samples_per_cycle=2 bench_cycles=11671 synth_cells=24778 die_area_um2=1.7216e+05 core_area_um2=1.6931e+05 cell_area_um2=5197.4 wire_length_um=3.1885e+05 power_mw=243.06 period_ns=0.93 setup_slack_ns=0.000979 hold_slack_ns=0.00053 timed_endpoints=23708 exceptions=19 excepted_endpoints=932 max_delays_ns=4.93 multicycles=-1
+    SIGNOFF PASS loquat_duc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+From its report (build/signoff/loquat_duc/report.json), every figure is
+the recorded run top-19 eco6's: setup +0.98 ps and hold +0.53 ps with the
+lane ports; port registers 31.7, 35.7 and 37.5 ps from their mean at SS,
+TT and FF (limit 46.5 ps), the latest being
+``u_column3.u_stream1.u_fifo.gen_entry[3].value[23]`` at every corner;
+clock pin slew 53.9 ps at TT; worst signal slew 319.8 ps at SS
+(``_35956_/A1``); IR drop VDD 1.47% (at ``u_band2``) and VSS 1.59%; power
+243.06 mW; cell area 5,197.4 um2; wire length 318,849 um. DRC is clean on
+the deck's 364 of 1,820 windows (3,623 s). The ``record`` check compared
+its 18 recorded figures with runs/signoff.csv within 2%. The ``lock`` check
+is not applicable here for the reason given for the partition.
+
+The recipe's other lines (second session)
+----------------------------------------
+
+Each run in the release clone, in the recipe's order; logs under build/ of
+that clone (not committed). The floor plan line is ``make
+duc_band-check-floorplan loquat_duc-check-floorplan
+loquat_duc-check-floorplan-selftest loquat_duc-check-scan``; the scan line
+is ``make scan-shift-selftest scan-shift-band``. ``make handoff`` ran after
+them, beside the top's sign-off.
+
+========================= ============= ==========================================
+line                      time (UTC)    result
+========================= ============= ==========================================
+``scripts/xcheck.sh``     15:41 - 15:42 XCHECK PASS: every output known in 2000
+                                        cycles after reset
+floor plan line           15:42 - 15:43 exit 0: every check passes, and the
+                                        self-test's spoiled copies each fail
+scan line                 15:43 - 15:44 SCAN_SHIFT_SELFTEST PASS (each broken
+                                        copy failed); partition SCAN_SHIFT PASS,
+                                        chains of 2,290 and 2,291 flops
+``make scan-shift-top``   18:25 - 18:29 SCAN_SHIFT PASS, 16 chains of 2,614 to
+                                        2,616 flops
+``make checks-selftest``  18:25 - 18:29 each check failed on its spoiled input
+                                        (exit 0)
+``make checks``           18:29 - 18:44 exit 2: fails on the two pending rows,
+                                        passes the rest (below)
+``make handoff``          19:01 - 19:03 exit 0, every view built; lane SDC check
+                                        PASS (five clocks, 256 lane bits each
+                                        checked against its lane_fclk)
+========================= ============= ==========================================
+
+``make checks`` on the rebuilt round 6, against run top-19 eco6
+(runs/top_eco456.rst):
+
+=============================== ================================== ======================
+check                           release run                        top-19 eco6
+=============================== ================================== ======================
+lane skew, SS and FF            PASS, all 256 bits within 40 ps    same
+netlist, band / top             PASS, SLVT 6.9% / 1.6%, lane       same
+                                register stages 3 (limit 4)
+clock report band SS            PASS, insertion 239.1 ps, skew     same
+                                30.6 ps
+clock report top SS, TT, FF     PASS, port registers +31.9,        same
+                                +35.8, +37.6 ps (limit 40 ps);
+                                lane clock spread 13.4, 19.4,
+                                22.4 ps
+clock report flat SS            FAIL, skew 117.6 ps (limit 100),   same
+                                insertion 571.6 ps
+flat timing func SS, TT, FF     PASS, worst hold +0.5, +6.6,       same
+                                +5.1 ps; setup +1.0 ps at SS
+flat timing shift SS, TT        PASS, hold +14.2, +6.3 ps          same
+flat timing shift FF            FAIL, hold -1.4 ps, band4_valid    same
+                                to u_column2.u_stream0.u_fifo.
+                                write_index[1]
+=============================== ================================== ======================
+
+The lane skew table written from this database in the same clone
+(``make -f scripts/checks.mk lane-skew-table``) has every one of its 520
+rows equal to the committed table of run top-19 eco6; doc/lane_skew.csv now
+carries the release run's header.
 
 Flat clock arrivals of the routed top before the ECO rounds
 ------------------------------------------------------------
