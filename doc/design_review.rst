@@ -54,7 +54,8 @@ of the runs listed in :doc:`verification`.
        the macro model in both sign-off configurations. ``ce_in`` low in reset,
        read register loaded only in the cycle after a read.
      - ``test=delay`` (D = 1 and 2,048 past the second lap), gate simulation
-     - pass (RTL); gate simulation not run
+     - pass: the RTL bench, and sign-off ``gatesim`` at both levels with
+       the same macro model (release run, runs/release_run.rst)
    * - R5
      - The kit's recorded drop with one source point per bump, scaled to this
        block's power density, is about 3.4%, above the 2.5% top share.
@@ -63,8 +64,8 @@ of the runs listed in :doc:`verification`.
        M8/M9 mesh is sized from the first measured grid.
      - sign-off ``ir`` at both levels
      - partition pass, 0.46% (band-7); top missed, VDD 2.81% and VSS 3.62%
-       (top-18); top pass, VDD 1.47% and VSS 1.59% (top-19 eco5, signed
-       off), see C2
+       (top-18); top pass, VDD 1.47% and VSS 1.59% (top-19 eco5 and eco6,
+       signed off; the same in the release run), see C2
    * - R6
      - The FIR made up the CIC's gain and droop, so a -1 dBFS tone at
        0.2 Fs_in needed 38,930 at the FIR output and clipped.
@@ -98,7 +99,8 @@ of the runs listed in :doc:`verification`.
      - per-bit report pass, worst bit -33.9 ps at SS (lane 3, bit 34);
        sign-off missed by 1.3 ps setup and 1.9 ps hold at SS (top-18);
        closed on top-19 eco5: per-bit report pass (worst -31.5 ps at SS,
-       lane 2 bit 37) and sign-off lane setup +0.98 ps, hold +0.53 ps, see C3
+       lane 2 bit 37) and sign-off lane setup +0.98 ps, hold +0.53 ps, see C3;
+       the same in the release run (every bit as in eco6)
    * - R10
      - Sign-off holds registers on port paths within 46.5 ps of the mean clock
        arrival, so a band register 60 ps early at FF passed the skew plan and
@@ -110,7 +112,8 @@ of the runs listed in :doc:`verification`.
        at FF (top-18). Closed on top-19 eco5: sign-off ``clocks`` passes
        with the port registers 31.7, 35.7 and 37.5 ps from their mean at SS,
        TT and FF, and the own check reads 31.9, 35.9 and 37.6 ps against
-       40 ps (the fifth ECO round's retrim, runs/top_eco456.rst)
+       40 ps (the fifth ECO round's retrim, runs/top_eco456.rst); the same
+       in the release run (31.7, 35.7 and 37.5 ps in sign-off)
    * - R11
      - Every slot before upstream started counted as an underflow.
      - low
@@ -131,7 +134,8 @@ of the runs listed in :doc:`verification`.
      - SRAMs stand upright (R0 or MY) at the outer ends of each column, and
        the die becomes about 843 x 172 um.
      - top floor plan check (every macro R0 or MY), sign-off ``grid``
-     - pass on the routed top, sign-off ``grid`` 7 of 7 (top-18); not in CI
+     - pass on the routed top, sign-off ``grid`` 7 of 7 (top-18); not in
+       CI; the floor plan check and ``grid`` pass again in the release run
    * - S1
      - One late band sample put a stream one slot behind the other seven for
        good, because each pop emptied the FIFO and nothing restored the
@@ -185,7 +189,8 @@ of the runs listed in :doc:`verification`.
        delay edits (top-19 eco6, the final database) bring every flat hold
        to pass except 1.4 ps short in shift at FF on ``band4_valid``, whose
        hold buffer that round's removal took off; open in the own check
-       (runs/top_eco456.rst)
+       (runs/top_eco456.rst), with the same figures in the release run,
+       where sign-off ``slack`` and ``make scan-shift-top`` pass
    * - C2
      - Eight bump rows 25 um apart need 191.0 um, and the die is 190.62 um
        tall, so the centred outer rows are cut by 0.19 um. Dropping the cut
@@ -206,7 +211,8 @@ of the runs listed in :doc:`verification`.
        at VDD 1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco), and
        on the second round's at VDD 1.47% and VSS 1.60% with ``drc`` clean
        (run top-19 eco2). On the signed-off fifth round ``ir`` passes at VDD
-       1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco5)
+       1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco5), and
+       the same on eco6 in the release run (``drc`` clean in 364 windows)
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,
@@ -230,7 +236,8 @@ of the runs listed in :doc:`verification`.
        upsizes the 23 late bits' port buffers; sign-off ``slack`` passes on
        it (setup +0.98, hold +0.53 ps). Closed on the fifth round (top-19
        eco5), whose full sign-off passes with the same lane slacks; its
-       clock trim moved each lane's flops and forwarded clock together
+       clock trim moved each lane's flops and forwarded clock together;
+       the release run's sign-off gives the same lane slacks
    * - C4
      - The clock width rule was stated for M4 and M5 only, but the deck also
        has M6.W.3 and M7.W.3 (no even multiple of the minimum width), and DRC
@@ -245,4 +252,5 @@ of the runs listed in :doc:`verification`.
        top-19 with the split M9 straps finds no M4.W.3 to M7.W.3 marker in
        364 windows (run top-19 m9), nor on top-19 eco and top-19 eco2, whose
        rerouted clock nets take the default width, nor on the signed-off
-       top-19 eco5 (its sampled ``drc``)
+       top-19 eco5 (its sampled ``drc``), nor on eco6 in the release run,
+       whose floor plan check and its self-test pass too

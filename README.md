@@ -19,6 +19,11 @@ between them, under the M8 supply straps.
 
 Sign-off figures come from `signoff run` on the routed layout of each level,
 the others from the project's own checks on the same layout (`make checks`).
+The release run ([runs/release_run.rst](runs/release_run.rst)), `make
+signoff` and `make handoff` on a clean checkout of commit 67b81a3 with an
+empty build folder, rebuilt both levels and gave every figure of this table
+again: SIGNOFF PASS at both levels with band-7's and top-19 eco6's figures,
+and the same own-check results, the two misses included.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,7 +36,7 @@ the others from the project's own checks on the same layout (`make checks`).
 | top's own cells | planned 15,000, size ratio 1.5 of 30,000 | 24,778 after synthesis, 30,019 placed and routed; the ECO rounds bring it to 34,009 (clock trim, delay cells and repairs) | top-19, top-19 eco6 |
 | partition utilization | 58% | 58.2% | band-7 |
 | outline | at most 10,250 um2 (partition), 172,200 um2 (top) | 10,246 um2; 903.15 x 190.62 um, 172,158 um2 (4.7:1) | band-7, top-19 |
-| SLVT share | at most 32% | partition 6.9%, top 1.8% | band-7, top-19 |
+| SLVT share | at most 32% | partition 6.9%, top 1.8% after routing and 1.6% after the ECO rounds (536 of 34,009 cells) | band-7, top-19, release run |
 | FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
 | NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
 | partition clock tree | insertion 350 ps, skew 80 ps at SS | 239.1 ps, 30.6 ps | band-7 |
@@ -55,12 +60,16 @@ top in [runs/top_closure.rst](runs/top_closure.rst). The lane report is
 ## Status
 
 Both levels pass the sign-off command: the partition `duc_band` (SIGNOFF
-PASS, run band-7) and the top `loquat_duc` (SIGNOFF PASS, run top-19 eco6, `signoff run signoff/loquat_duc.toml --record` at commit 7cf39d4, figures in [runs/signoff.csv](runs/signoff.csv); the round before it, top-19 eco5, passed too). The design is
-**not yet released**. The project's own flat checks still fail, on the
-flat clock skew and on 1.4 ps of shift hold at FF (both rows in
-[signoff/pending](signoff/pending)), and the release run from a clean
-checkout was started and has not finished (see Release). The RTL is frozen at commit
-4c8d6b6 (see [doc/plan.rst](doc/plan.rst)).
+PASS, run band-7) and the top `loquat_duc` (SIGNOFF PASS, run top-19 eco6,
+`signoff run signoff/loquat_duc.toml --record` at commit 7cf39d4, figures in
+[runs/signoff.csv](runs/signoff.csv); the round before it, top-19 eco5,
+passed too). The release run from a clean checkout of commit 67b81a3
+rebuilt both and passed the sign-off command at both levels again
+([runs/release_run.rst](runs/release_run.rst)). The design is **not signed
+off for release**: the project's own flat checks still fail, on the flat
+clock skew and on 1.4 ps of shift hold at FF (both rows in
+[signoff/pending](signoff/pending), see Release). The RTL is frozen at
+commit 4c8d6b6 (see [doc/plan.rst](doc/plan.rst)).
 
 - The partition `duc_band` passes sign-off (SIGNOFF PASS, run band-7).
 - The top `loquat_duc` was rebuilt in a second pass (run top-19) with a clock
@@ -139,41 +148,59 @@ checkout was started and has not finished (see Release). The RTL is frozen at co
   5 hours 11 minutes (18:05 to 23:16).
 - The build folder was lost with its machine a third time. The release run
   (`make signoff` in a clean clone of commit 67b81a3 with an empty build
-  folder, [runs/release_run.rst](runs/release_run.rst)) started from nothing
-  and is the third rebuild. The partition came out with band-7's figures
-  again (a check run of its sign-off beside the top: SIGNOFF PASS, the
-  `record` check 15 of 15 within 2%), and the top's first routing pass gave
-  the same 8,225 violations as the recorded top-19. The chain to round 6 and
-  both sign-offs take about nine and a half hours, more than one session on
-  this machine, so the run was stopped by the session's end before the ECO
-  rounds were done; its record says where.
+  folder, then `make handoff`, [runs/release_run.rst](runs/release_run.rst))
+  started from nothing and is the third rebuild. It ran over two sessions:
+  the first session's end stopped it after ECO round 1, and the next went on
+  from the stage stamps, which hash the inputs' content. Every ECO round
+  added, changed and held the same numbers of cells as the recorded round.
+  The partition's sign-off gave SIGNOFF PASS (27 checks) and the top's
+  SIGNOFF PASS (29 checks; DRC clean on 364 windows in 3,623 s), both with
+  the recorded figures. `make checks` failed on the two pending rows and on
+  nothing else. The scan shift simulations, the floor plan checks,
+  `xcheck` and the checks' self-tests passed, and `make handoff` built every
+  view. The per-bit lane table of this run equals run top-19 eco6's in all
+  520 rows.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
 ## Release
 
-No release has been made, and the design is **not signed off** for release:
-two rows of [signoff/pending](signoff/pending) remain, both the project's
-own flat checks on top-19 eco6:
+**Version 1.0 (candidate): commit 67b81a3.** The release run
+([runs/release_run.rst](runs/release_run.rst)) ran `make signoff` and then
+`make handoff` on a clean checkout of that commit with an empty build
+folder:
+
+| level | verdict | figures |
+|---|---|---|
+| partition `duc_band` | SIGNOFF PASS, 27 checks | setup +78.0 ps at SS, hold +5.75 ps at FF, 22.469 mW, 5,653.3 um2 |
+| top `loquat_duc` | SIGNOFF PASS, 29 checks | setup +0.98 ps, hold +0.53 ps (lane ports); port registers 31.7 / 35.7 / 37.5 ps at SS / TT / FF; IR VDD 1.47%, VSS 1.59%; 243.06 mW; DRC clean |
+| own checks (`make checks`) | fail on the two rows below | lane report: all 256 bits within 40 ps, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37) |
+| hand-off views (`make handoff`) | built, lane SDC check passed | see Hand-off views |
+
+In the release clone, which lies outside the project's tree, sign-off's
+`lock` check has no locked limits to compare with and is not applicable;
+`signoff lock` in the project's tree gives LOCK PASS.
+
+The design is **not signed off** for release, and no release tag has been
+made. Two rows of [signoff/pending](signoff/pending) remain, both the
+project's own flat checks, with the same figures in the release run as in
+run top-19 eco6:
 
 - `flat_clock_skew`: the flat core_clk skew is 117.6 ps at SS against
-  100 ps (insertion 571.6 ps within 600 ps). Its early end is the SRAM read
-  registers of `u_dline3` (454.0 ps), which the plan clocks 60 ps ahead of
-  the registers for the decoder paths into the partitions; its late end is
-  `u_column3.u_stream1`'s FIFO registers (571.6 ps).
+  100 ps (insertion 571.6 ps within 600 ps; 91.4 ps at FF). Its early end is
+  the SRAM read registers of `u_dline3` (454.1 ps), which the plan clocks
+  60 ps ahead of the registers for the decoder paths into the partitions;
+  its late end is `u_column3.u_stream1`'s FIFO and encoder registers
+  (564.9 to 571.6 ps), behind a slow BUFx2 pad and ICGx3 clock gates that
+  the clock trim cannot move (`make -f scripts/checks.mk clock-ends` on
+  eco6).
 - `flat_timing`: flat hold in shift mode at FF misses by 1.4 ps on
   `band4_valid` to `u_column2.u_stream0.u_fifo.write_index[1]`, where round
-  6's hold-buffer removal undid its own delay cell. Round 7, one delay cell
-  at that register's D pin, is written and has not been run.
+  6's hold-buffer removal undid its own delay cell.
 
-Version 1.0 will be the commit from which a clean-checkout `make signoff`
-gives SIGNOFF PASS at both levels and `make handoff` builds the views, with
-that run recorded in runs/. Both levels pass the sign-off command on the
-build folder that the committed files rebuilt (run top-19 eco6, commit
-7cf39d4). The clean-checkout run was started at commit 67b81a3
-([runs/release_run.rst](runs/release_run.rst)) and has not finished: it
-takes about nine and a half hours, and was stopped with the session. While
-the pending rows remain, `signoff run --release` is not run.
+Round 7 (flow/loquat_duc/eco7_edits.txt) is written for both and is not yet
+part of the build; see Status. While the pending rows remain,
+`signoff run --release` is not run.
 
 ## Tools
 
