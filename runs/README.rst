@@ -28,7 +28,9 @@ release run, checked by a sign-off run of its own at once (not recorded).
 The rows band-7 and top-19 eco6 (release run) are the sign-off lines of
 ``make signoff`` in the release run, a clean checkout of commit 67b81a3
 (not recorded, as the figures are those already recorded; both SIGNOFF
-PASS).
+PASS). The row top-19 eco7 trial is round 7 run on a copy of the release
+run's round 6 and judged by the own flat checks only (flat slack, func at
+SS; the DRC column is the router's count); it has had no sign-off run.
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -69,6 +71,7 @@ top-19 eco6 (ECO round 6)  sign-off     +0.98     0.0       +0.53     -         
 band-7 (third rebuild)     sign-off     +78.0     0.0       +5.75 FF  0         0     5,653       `release_run`_
 band-7 (release run)       sign-off     +78.0     0.0       +5.75 FF  0         0     5,653       `release_run`_
 top-19 eco6 (release run)  sign-off     +0.98     0.0       +0.53     -         0     5,197       `release_run`_
+top-19 eco7 trial          own checks   +1.0      -         +0.5      -         0     -           `top_eco7`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst
@@ -84,6 +87,7 @@ top-19 eco6 (release run)  sign-off     +0.98     0.0       +0.53     -         
 .. _top_eco456: top_eco456.rst
 .. _top_closure: top_closure.rst
 .. _top_eco: top_eco.rst
+.. _top_eco7: top_eco7.rst
 .. _top_eco2: top_eco2.rst
 .. _rebuild: rebuild.rst
 .. _top_eco3: top_eco3.rst

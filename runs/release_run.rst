@@ -191,7 +191,7 @@ its 18 recorded figures with runs/signoff.csv within 2%. The ``lock`` check
 is not applicable here for the reason given for the partition.
 
 The recipe's other lines (second session)
-----------------------------------------
+-----------------------------------------
 
 Each run in the release clone, in the recipe's order; logs under build/ of
 that clone (not committed). The floor plan line is ``make

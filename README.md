@@ -160,6 +160,15 @@ commit 4c8d6b6 (see [doc/plan.rst](doc/plan.rst)).
   `xcheck` and the checks' self-tests passed, and `make handoff` built every
   view. The per-bit lane table of this run equals run top-19 eco6's in all
   520 rows.
+- Round 7 ([runs/top_eco7.rst](runs/top_eco7.rst)) is written for both
+  pending rows. It adds a delay cell at the shift hold endpoint, resizes the
+  slow pads and clock gates ahead of `u_column3.u_stream1`'s late registers,
+  and adds one pad ahead of `u_dline3`'s early read registers, each sized
+  from `clock-ends` on eco6. A trial on a copy of the release run's round 6
+  (6 threads, not part of the build) routed clean. On it the own checks
+  pass: flat skew 86.9 ps at SS, insertion 552.7 ps, flat hold in shift at
+  FF +3.5 ps, every other flat slack and the lane report pass. Round 7 is
+  not yet in `make signoff` and has not been through the sign-off command.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
@@ -229,7 +238,7 @@ while a 14-thread detailed route shared the machine, on commit 9b2f503 in
 fe3d4a3 in 1,798 s beside a sign-off run, and on commit 7cf39d4 in
 1,965 s (33 minutes) beside the top's full sign-off run, and on commit
 67b81a3 in 1,719 s (29 minutes) beside the partition's flow, and on commit
-245be74 in 1,434 s (24 minutes) beside the top's route and first ECO round. The top's floor plan check needs the top placed, so it
+245be74 in 1,434 s (24 minutes) beside the top's route and first ECO round, and on commit 85b1270 in 1,381 s (23 minutes) beside a trial ECO round. The top's floor plan check needs the top placed, so it
 runs in `make signoff`, not in CI.
 
 ## Building
@@ -243,7 +252,7 @@ runs in `make signoff`, not in CI.
 | `make loquat_duc-eco` | first ECO round on the routed top: clock retrim, slew, hold and setup repair, M9 straps split; final views in the eco variant (runs/top_eco.rst) |
 | `make loquat_duc-eco2` | second ECO round on the first's result: trim of lanes, registers and read registers, listed delay cells and resizes (flow/loquat_duc/eco2_edits.txt), hold buffers off setup-failing paths, repairs; views in the eco2 variant (runs/top_eco2.rst) |
 | `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route (each later round has such a target) |
-| `make loquat_duc-eco3` to `-eco7` | later rounds (round 7 prepared, not run): lane 0 and lockup edits (eco3_edits.txt, runs/top_eco3.rst); tap nets on M6 and M7 (eco4_edits.txt), retrim with lockup and band-input delays (eco5_edits.txt), flat hold delays (eco6_edits.txt, eco7_edits.txt) (runs/top_eco456.rst); `make` and `make signoff` stop at eco6, the final round; `TOP_THREADS` is 14, as each stage's stamp counts it |
+| `make loquat_duc-eco3` to `-eco7` | later rounds (round 7 tried on a copy, runs/top_eco7.rst, not yet in the build): lane 0 and lockup edits (eco3_edits.txt, runs/top_eco3.rst); tap nets on M6 and M7 (eco4_edits.txt), retrim with lockup and band-input delays (eco5_edits.txt), flat hold delays (eco6_edits.txt) (runs/top_eco456.rst), flat skew and hold edits (eco7_edits.txt); `make` and `make signoff` stop at eco6, the final round; `TOP_THREADS` is 14, as each stage's stamp counts it |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
 | `make checks-selftest` | each own check run once on a spoiled input, which it must fail: a moved lane port buffer, a partition SPEF cut short, a 1 ps skew limit, a 1% SLVT limit with 2 lane stages (all four passed on eco3, log not committed) |
 | `make -f scripts/checks.mk flat-hold-edits` | the flat check's endpoint lists at FF, TT and SS and the delay edits that scripts/flat_hold_edits.py makes of them, in build/checks/flat_hold_edits |
