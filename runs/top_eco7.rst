@@ -75,20 +75,20 @@ Run in the trial clone with ``CHECK_TOP_RESULTS`` set to the round's
 results: ``check-clock-report``, ``check-flat-timing``,
 ``check-lane-skew`` and ``clock-ends-SS``.
 
-=================================== ======================== ========================
-check                               round 6 (release run)    round 7 trial
-=================================== ======================== ========================
-flat core_clk skew at SS            117.6 ps (FAIL)          **86.9 ps** (PASS)
-flat insertion at SS                571.6 ps                 552.7 ps
-``u_dline3`` read registers          454.1 to 459.1 ps        474.7 to 479.8 ps
-``u_column3.u_stream1`` FIFO        543.6 to 571.6 ps        545.6 to 551.4 ps
-port registers SS / TT / FF         +31.9 / +35.8 / +37.6 ps +15.4 / +26.2 / +32.7 ps
-flat hold func SS / TT / FF         +0.5 / +6.6 / +5.1 ps    +0.5 / +6.6 / +4.9 ps
-flat setup func SS / TT / FF        +1.0 / - / - ps          +1.0 / +3.0 / +2.5 ps
-flat hold shift SS / TT / FF        +14.2 / +6.3 / -1.4 ps   +20.2 / +12.8 / **+3.5** ps
-lane skew SS and FF                 PASS, all 256 bits       PASS, all 256 bits
-lane clock spread SS / TT / FF      13.4 / 19.4 / 22.4 ps    13.4 / 19.4 / 22.4 ps
-=================================== ======================== ========================
+=================================== ============================ ============================
+check                               round 6 (release run)        round 7 trial
+=================================== ============================ ============================
+flat core_clk skew at SS            117.6 ps (FAIL)              **86.9 ps** (PASS)
+flat insertion at SS                571.6 ps                     552.7 ps
+``u_dline3`` read registers         454.1 to 459.1 ps            474.7 to 479.8 ps
+``u_column3.u_stream1`` FIFO        543.6 to 571.6 ps            545.6 to 551.4 ps
+port registers SS / TT / FF         +31.9 / +35.8 / +37.6 ps     +15.4 / +26.2 / +32.7 ps
+flat hold func SS / TT / FF         +0.5 / +6.6 / +5.1 ps        +0.5 / +6.6 / +4.9 ps
+flat setup func SS / TT / FF        +1.0 / +3.0 / +2.5 ps        +1.0 / +3.0 / +2.5 ps
+flat hold shift SS / TT / FF        +14.2 / +6.3 / -1.4 ps       +20.2 / +12.8 / **+3.5** ps
+lane skew SS and FF                 PASS, all 256 bits           PASS, all 256 bits
+lane clock spread SS / TT / FF      13.4 / 19.4 / 22.4 ps        13.4 / 19.4 / 22.4 ps
+=================================== ============================ ============================
 
 Every own check that ``make checks`` runs on the clock and flat timing
 passes on the trial. After the read-register pad, setup from ``u_dline3``'s

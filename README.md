@@ -21,9 +21,11 @@ Sign-off figures come from `signoff run` on the routed layout of each level,
 the others from the project's own checks on the same layout (`make checks`).
 The release run ([runs/release_run.rst](runs/release_run.rst)), `make
 signoff` and `make handoff` on a clean checkout of commit 67b81a3 with an
-empty build folder, rebuilt both levels and gave every figure of this table
-again: SIGNOFF PASS at both levels with band-7's and top-19 eco6's figures,
-and the same own-check results, the two misses included.
+empty build folder, rebuilt both levels and gave the sign-off and own-check
+figures of this table again: SIGNOFF PASS at both levels with band-7's and
+top-19 eco6's figures, and the same own-check results, the two misses
+included (its DRC took 3,623 s). The filter rows come from the model script
+and the coverage row from CI, not from that run.
 
 | target | limit | measured | run |
 |---|---|---|---|
