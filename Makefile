@@ -11,7 +11,7 @@ CI_OUT := build/ci
 .PHONY: all filters xcheck bench bench-counter-limit signoff ci ci-filters ci-xcheck ci-lane-summary ci-band-function \
 	ci-top-function ci-band-place ci-top-early ci-counter-limit
 
-all: loquat_duc-eco6
+all: loquat_duc-eco7
 
 -include flow/duc_band/level.mk
 -include flow/loquat_duc/level.mk
@@ -47,7 +47,7 @@ bench-counter-limit:
 	tail -n 5 build/bench_counter_limit/counter_limit.log | grep -q '^BENCH PASS'
 
 # Every level to GDS, then the full sign-off of each
-signoff: duc_band-abstract loquat_duc-eco6
+signoff: duc_band-abstract loquat_duc-eco7
 	$(SIGNOFF) run signoff/duc_band.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/loquat_duc.toml -j $(SIGNOFF_JOBS)
 	scripts/xcheck.sh

@@ -7,7 +7,7 @@ CHECK_RUN = $(CHECK_ROOT)/scripts/check_run.py
 FLOW_HOME ?= /opt/orfs/flow
 
 # Designs
-CHECK_TOP_RESULTS ?= $(CHECK_ROOT)/build/loquat_duc/results/asap7/loquat_duc/eco6
+CHECK_TOP_RESULTS ?= $(CHECK_ROOT)/build/loquat_duc/results/asap7/loquat_duc/eco7
 CHECK_BAND_RESULTS ?= $(CHECK_ROOT)/build/duc_band/results/asap7/duc_band/base
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_TOP_V ?= $(CHECK_TOP_RESULTS)/6_final.v

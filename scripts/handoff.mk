@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # Databases
-HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/loquat_duc/results/asap7/loquat_duc/eco6
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/loquat_duc/results/asap7/loquat_duc/eco7
 HANDOFF_BAND_RESULTS ?= $(HANDOFF_ROOT)/build/duc_band/results/asap7/duc_band/base
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_V ?= $(HANDOFF_TOP_RESULTS)/6_final.v

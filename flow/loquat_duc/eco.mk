@@ -171,7 +171,7 @@ ECO_SETTINGS_eco6 = LOQUAT_ECO_HOLD_MARGIN=10 LOQUAT_ECO_SETUP_MARGIN=20 \
 	LOQUAT_ECO_HOOKS=$(TOP_ECO_DIR)/eco_fix.tcl LOQUAT_ECO_EDITS=$(TOP_ECO_DIR)/eco6_edits.txt
 $(eval $(call eco_round,eco6,eco5))
 
-# Round 7 on round 6 (top-19 eco7, prepared; not yet part of the build)
+# Round 7 on round 6 (top-19 eco7), the final round
 # One delay cell for the last flat hold miss of round 6, and for the flat
 # clock skew faster cells ahead of u_column3.u_stream1's late gated clocks
 # and one pad ahead of u_dline3's early read registers (eco7_edits.txt, with

@@ -1,7 +1,7 @@
 # Scan shift simulation of the routed netlists
 
 SCAN_BAND_NETLIST ?= build/duc_band/results/asap7/duc_band/base/6_final.v
-SCAN_TOP_NETLIST ?= build/loquat_duc/results/asap7/loquat_duc/eco6/6_final.v
+SCAN_TOP_NETLIST ?= build/loquat_duc/results/asap7/loquat_duc/eco7/6_final.v
 
 .PHONY: scan-shift-band scan-shift-top scan-shift-selftest
 

@@ -254,7 +254,7 @@ runs in `make signoff`, not in CI.
 | `make loquat_duc-eco` | first ECO round on the routed top: clock retrim, slew, hold and setup repair, M9 straps split; final views in the eco variant (runs/top_eco.rst) |
 | `make loquat_duc-eco2` | second ECO round on the first's result: trim of lanes, registers and read registers, listed delay cells and resizes (flow/loquat_duc/eco2_edits.txt), hold buffers off setup-failing paths, repairs; views in the eco2 variant (runs/top_eco2.rst) |
 | `make loquat_duc-eco2-trial` | the same round up to its repairs, in build/eco2_trial, to judge a change before the route (each later round has such a target) |
-| `make loquat_duc-eco3` to `-eco7` | later rounds (round 7 tried on a copy, runs/top_eco7.rst, not yet in the build): lane 0 and lockup edits (eco3_edits.txt, runs/top_eco3.rst); tap nets on M6 and M7 (eco4_edits.txt), retrim with lockup and band-input delays (eco5_edits.txt), flat hold delays (eco6_edits.txt) (runs/top_eco456.rst), flat skew and hold edits (eco7_edits.txt); `make` and `make signoff` stop at eco6, the final round; `TOP_THREADS` is 14, as each stage's stamp counts it |
+| `make loquat_duc-eco3` to `-eco7` | later rounds (round 7, the final round, was tried on a copy, runs/top_eco7.rst): lane 0 and lockup edits (eco3_edits.txt, runs/top_eco3.rst); tap nets on M6 and M7 (eco4_edits.txt), retrim with lockup and band-input delays (eco5_edits.txt), flat hold delays (eco6_edits.txt) (runs/top_eco456.rst), flat skew and hold edits (eco7_edits.txt); `make` and `make signoff` stop at eco7, the final round; `TOP_THREADS` is 14, as each stage's stamp counts it |
 | `make checks` | own timing and clock checks on both routed levels: per-bit lane skew, flat timing, clock report, SLVT share |
 | `make checks-selftest` | each own check run once on a spoiled input, which it must fail: a moved lane port buffer, a partition SPEF cut short, a 1 ps skew limit, a 1% SLVT limit with 2 lane stages (all four passed on eco3, log not committed) |
 | `make -f scripts/checks.mk flat-hold-edits` | the flat check's endpoint lists at FF, TT and SS and the delay edits that scripts/flat_hold_edits.py makes of them, in build/checks/flat_hold_edits |
