@@ -190,7 +190,13 @@ of the runs listed in :doc:`verification`.
        to pass except 1.4 ps short in shift at FF on ``band4_valid``, whose
        hold buffer that round's removal took off; open in the own check
        (runs/top_eco456.rst), with the same figures in the release run,
-       where sign-off ``slack`` and ``make scan-shift-top`` pass
+       where sign-off ``slack`` and ``make scan-shift-top`` pass. Round 7's
+       delay cell at that register's D pin (top-19 eco7, the final round
+       from commit 1aa70dc) gives +3.5 ps, and every flat hold in func and
+       shift at SS, TT and FF passes; in the same run sign-off ``slack``
+       (42 of 42) and ``make scan-shift-top`` pass (runs/final_run.rst;
+       that run's top sign-off failed on ``levels`` for a procedural
+       reason given there)
    * - C2
      - Eight bump rows 25 um apart need 191.0 um, and the die is 190.62 um
        tall, so the centred outer rows are cut by 0.19 um. Dropping the cut

@@ -11,7 +11,8 @@ as a top `loquat_duc` with eight copies of one hardened partition `duc_band`.
 ![routed top](runs/top_route.png)
 
 The picture is the routed top after its sixth ECO round (run top-19 eco6,
-drawn by scripts/layout_png.py): four
+drawn by scripts/layout_png.py; drawn again from round 7's database, it is
+the same picture byte for byte): four
 columns, each with two upright SRAMs at its outer ends and two partitions
 between them, under the M8 supply straps.
 
@@ -31,7 +32,7 @@ and the coverage row from CI, not from that run.
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition: setup +78.0 ps at SS, hold +5.75 ps at FF | band-7 |
 | | | top: every sign-off slack item passes in func and shift at SS, TT and FF, the lane ports included (worst setup +0.98 ps, hold +0.53 ps) | top-19 eco6 |
-| | | flat, both netlists (own): setup passes everywhere (worst +1.0 ps at SS); hold passes in func at SS, TT and FF (+0.5, +6.6, +5.1 ps) and in shift at SS and TT (+14.2, +6.3 ps); shift at FF misses by 1.4 ps on the band4_valid input | top-19 eco6 |
+| | | flat, both netlists (own): setup passes everywhere (worst +1.0, +3.0, +2.5 ps in func at SS, TT, FF); hold passes in func (+0.5, +6.6, +4.9 ps) and shift (+20.2, +12.8, +3.5 ps) at SS, TT and FF | top-19 eco7 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition output to lane pins | at most 4 cycles, equal on all lanes | 3 cycles on all four lanes | top bench on the RTL; `make check-netlist` (top-19) |
 | partition cells | planned 27,000, size ratio 1.5 | 40,958 after synthesis | band-7 |
@@ -42,10 +43,10 @@ and the coverage row from CI, not from that run.
 | FIR and CIC passband | 0.2 dB peak to peak to 0.25 Fs_in | 0.160 dB | `model/duc_filters.py --check` |
 | NCO spurious-free range | 90 dBc | 96.2 dBc worst over 36 frequencies | `model/duc_filters.py --check` |
 | partition clock tree | insertion 350 ps, skew 80 ps at SS | 239.1 ps, 30.6 ps | band-7 |
-| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 571.6 ps, skew 117.6 ps (missed) | top-19 eco6 |
-| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | sign-off: 31.7 ps at SS, 35.7 ps at TT, 37.5 ps at FF; own check: 31.9, 35.8 and 37.6 ps | top-19 eco6 |
-| lane clock spread | within 250 ps | 13.4 ps at SS, 22.4 ps at FF (own check) | top-19 eco6 |
-| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps | top-19 eco6 |
+| top clock tree (flat, own) | insertion 600 ps, skew 100 ps at SS | insertion 552.7 ps, skew 86.9 ps | top-19 eco7 |
+| port registers | within 40 ps of the mean arrival (sign-off 46.5 ps) | sign-off on eco6: 31.7 ps at SS, 35.7 ps at TT, 37.5 ps at FF; own check on eco7: 15.4, 26.2 and 32.7 ps (sign-off `clocks` passes on eco7) | top-19 eco6, top-19 eco7 |
+| lane clock spread | within 250 ps | 13.4 ps at SS, 22.4 ps at FF (own check) | top-19 eco7 |
+| lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps | top-19 eco6, eco7 |
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 53.9 ps | band-7, top-19 eco6 |
 | signal slew | 320 ps | top: no pin over; worst 319.8 ps at SS (`_35956_/A1`) | top-19 eco6 |
 | static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47%, VSS 1.59% | band-7, top-19 eco6 |
@@ -171,6 +172,23 @@ commit 4c8d6b6 (see [doc/plan.rst](doc/plan.rst)).
   pass: flat skew 86.9 ps at SS, insertion 552.7 ps, flat hold in shift at
   FF +3.5 ps, every other flat slack and the lane report pass. Round 7 is
   not yet in `make signoff` and has not been through the sign-off command.
+- Round 7 is the build's final round from commit 1aa70dc on. A clean
+  checkout of that commit with an empty build folder, on a machine about
+  three times as fast, ran `make signoff` in one session
+  ([runs/final_run.rst](runs/final_run.rst), run top-19 eco7): every stage
+  and ECO round gave the recorded counts, and round 7 the trial's. The
+  partition's sign-off gave SIGNOFF PASS (27 checks). `make checks` passed
+  every check, the two earlier pending rows included (flat skew 86.9 ps at
+  SS, insertion 552.7 ps, flat shift hold at FF +3.5 ps); the scan shift
+  simulations, floor plan and scan checks, `xcheck` and `make handoff`
+  passed too. The top's sign-off gave SIGNOFF FAIL on `levels` alone (27
+  checks passed, slack +0.98 / +0.53 ps and DRC clean among them): the
+  recipe was stopped after round 7 to skip a second partition sign-off, but
+  too late, and its partition line had emptied the partition's report that
+  `levels` and `power` read. That run's power and IR figures lack the
+  partitions and were not recorded. The partition's and then the top's
+  sign-off are to be run again; until then the top of commit 1aa70dc is not
+  signed off, and the sign-off figures of the table are round 6's.
 - Every open item stands in [signoff/pending](signoff/pending) with its
   figure and cause.
 
@@ -209,9 +227,13 @@ run top-19 eco6:
   `band4_valid` to `u_column2.u_stream0.u_fifo.write_index[1]`, where round
   6's hold-buffer removal undid its own delay cell.
 
-Round 7 (flow/loquat_duc/eco7_edits.txt) is written for both and is not yet
-part of the build; see Status. While the pending rows remain,
-`signoff run --release` is not run.
+Round 7 (flow/loquat_duc/eco7_edits.txt) mends both and is the build's
+final round from commit 1aa70dc on: in the clean-checkout run of that
+commit (runs/final_run.rst) both checks pass, and the rows left
+signoff/pending. The top's sign-off of that run failed on `levels` by a
+fault of the procedure (see Status), which is now the one pending row.
+While it remains, `signoff run --release` is not run, and commit 1aa70dc is
+not a release.
 
 ## Tools
 
