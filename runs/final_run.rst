@@ -126,6 +126,13 @@ this run were therefore not committed to runs/signoff.csv. The partition's
 sign-off was started again at 02:55 to restore its report; the top's
 sign-off has to be run again after it, and was not within this run.
 
+The partition's sign-off was run again (02:55 to 03:00, SIGNOFF PASS, 27
+checks, band-7's figures), and then only the three checks that read its
+report, ``signoff run signoff/loquat_duc.toml --only levels,power,ir -j 8
+--out build/signoff_eco7_partial`` (SIGNOFF PARTIAL, not a sign-off): all
+three pass, power 243.06 mW, worst IR drop 1.59% (11.1 mV). The full top
+sign-off was not run again in this session.
+
 Own checks
 ----------
 
