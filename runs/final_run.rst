@@ -38,8 +38,11 @@ Result
 How the recipe ran
 ------------------
 
-This machine runs the flow about three times as fast as the one of the
-release run (`release_run`_), so the whole chain fitted in one session.
+This machine ran the flow two to three times as fast as the one of the
+release run (`release_run`_): the partition took 51 minutes against 1 h
+42 min, the top's detailed route 54 minutes against 2 h 7 min, and the ECO
+rounds 20 to 24 minutes against 35 to 50. The whole chain fitted in one
+session.
 
 - The partition's sign-off line (``signoff run signoff/duc_band.toml``)
   reads nothing of the top. It ran at once when the partition's views were
@@ -161,8 +164,9 @@ is ``band4_valid`` to ``u_column2.u_stream0.u_fifo.write_index[0]``.
 
 Lane report (doc/lane_skew.csv, this run): every bit within 40 ps at SS and
 FF; worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit
-37). The per-bit rows differ from round 6's by at most 0.1 ps on lane 3 at
-SS, and the summary tables are unchanged.
+37). Nine rows of the per-bit table differ from round 6's (lane 3 at SS
+and FF, and lane 3's forwarded clock at SS), each by at most 0.1 ps, and
+the summary tables are unchanged.
 
 Scan shift of the top (``make scan-shift-top``, eco7's netlist): 16 chains
 of 2,614 to 2,616 flops, SCAN_SHIFT PASS.

@@ -170,11 +170,12 @@ commit 4c8d6b6 (see [doc/plan.rst](doc/plan.rst)).
   from `clock-ends` on eco6. A trial on a copy of the release run's round 6
   (6 threads, not part of the build) routed clean. On it the own checks
   pass: flat skew 86.9 ps at SS, insertion 552.7 ps, flat hold in shift at
-  FF +3.5 ps, every other flat slack and the lane report pass. Round 7 is
-  not yet in `make signoff` and has not been through the sign-off command.
+  FF +3.5 ps, every other flat slack and the lane report pass. The trial
+  itself had no sign-off run.
 - Round 7 is the build's final round from commit 1aa70dc on. A clean
-  checkout of that commit with an empty build folder, on a machine about
-  three times as fast, ran `make signoff` in one session
+  checkout of that commit with an empty build folder, on a faster machine
+  (partition 51 minutes against 1 h 42 min, top's detailed route 54 minutes
+  against 2 h 7 min), ran `make signoff` in one session
   ([runs/final_run.rst](runs/final_run.rst), run top-19 eco7): every stage
   and ECO round gave the recorded counts, and round 7 the trial's. The
   partition's sign-off gave SIGNOFF PASS (27 checks). `make checks` passed
@@ -211,9 +212,9 @@ In the release clone, which lies outside the project's tree, sign-off's
 `signoff lock` in the project's tree gives LOCK PASS.
 
 The design is **not signed off** for release, and no release tag has been
-made. Two rows of [signoff/pending](signoff/pending) remain, both the
-project's own flat checks, with the same figures in the release run as in
-run top-19 eco6:
+made. After the release run, two rows of [signoff/pending](signoff/pending)
+remained, both the project's own flat checks, with the same figures in the
+release run as in run top-19 eco6:
 
 - `flat_clock_skew`: the flat core_clk skew is 117.6 ps at SS against
   100 ps (insertion 571.6 ps within 600 ps; 91.4 ps at FF). Its early end is
