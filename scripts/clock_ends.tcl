@@ -16,6 +16,7 @@
 # slack, and earlier by its setup-to and hold-from slack.
 
 source [file join [file dirname [info script]] check_load.tcl]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set parasitics [check_load_flat]
 check_read_sdc loquat_duc.sdc func
@@ -37,20 +38,12 @@ proc group_of {name} {
     return "other"
 }
 
-# Arrivals
-set edge_time [sta::time_sta_ui [[sta::find_clock core_clk] time rise]]
+# Arrivals (scripts/clock_arrivals.tcl), late, on core_clk's rising edge
+set edge_time [clock_edge_time core_clk rise]
 set arrivals {}
 set groups {}
-foreach pin [all_registers -edge_triggered -clock_pins -rise_clock core_clk] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] in {duc_band fakeram7_2048x39}} {
-        continue
-    }
-    set time [get_property $pin arrival_max_rise]
-    if {![string is double -strict $time] || abs($time) > 1e6} {
-        check_fail "[get_full_name $pin] has no arrival of core_clk"
-    }
-    set time [expr {$time - $edge_time}]
+foreach pin [clock_register_pins core_clk rise] {
+    set time [clock_pin_arrival $pin core_clk rise max]
     set name [get_full_name $pin]
     dict set arrivals $name $time
     dict lappend groups [group_of $name] $pin $time

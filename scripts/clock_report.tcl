@@ -1,6 +1,7 @@
 # Clock insertion, skew, lane clock spread and port register arrivals
 
 source [file join [file dirname [info script]] check_load.tcl]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set part [check_setting CHECK_PART]
 switch $part {
@@ -24,29 +25,12 @@ set failures {}
 
 # Register arrivals
 # Every edge-triggered register of a clock at its active edge, in ps after
-# that edge at the clock's source. The macros' own clock pins are left out.
-proc clock_edge_time {clock edge} {
-    return [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]
-}
-
+# that edge at the clock's source (scripts/clock_arrivals.tcl).
 proc register_arrivals {clock side} {
     set found {}
     foreach edge {rise fall} {
-        set edge_time [clock_edge_time $clock $edge]
-        foreach pin [all_registers -edge_triggered -clock_pins -${edge}_clock $clock] {
-            set cell [get_cells -of_objects $pin]
-            if {[get_property $cell ref_name] in {duc_band fakeram7_2048x39}} {
-                continue
-            }
-            set times {}
-            foreach one $side {
-                set time [get_property $pin arrival_${one}_$edge]
-                if {![string is double -strict $time] || abs($time) > 1e6} {
-                    check_fail "[get_full_name $pin] has no $one arrival of $clock"
-                }
-                lappend times [expr {$time - $edge_time}]
-            }
-            dict set found [get_full_name $pin] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        foreach pin [clock_register_pins $clock $edge] {
+            dict set found [get_full_name $pin] [clock_pin_arrival $pin $clock $edge $side]
         }
     }
     return $found
