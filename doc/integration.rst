@@ -57,12 +57,13 @@ scan_clk         10 ns     ``scan_clk``, north              shift mode only
 
 core_clk passes a test clock mux and the block's own H-tree before its
 column taps. The insertion delay from the ``core_clk`` pin to any flop is
-budgeted at 600 ps at SS and was 571.6 ps on runs top-19 eco5 and eco6,
-the fifth and sixth ECO rounds of the routed top (581.9 ps on top-19 eco2,
-610.2 ps on top-19); the sixth round changed no clock net. The block's input and output budgets are
+budgeted at 600 ps at SS and was 552.7 ps on run top-19 eco7, the seventh
+and final ECO round of the routed top, with a flat skew of 86.9 ps over all
+41,837 core_clk flops (571.6 ps and 117.6 ps on top-19 eco6, 581.9 ps on
+top-19 eco2, 610.2 ps on top-19). The block's input and output budgets are
 counted from the mean core_clk arrival at its registers, not from the pin.
-On top-19 eco6 that mean was 496.0 ps at SS over the top's 5,189 registers
-(ring_clk 303.7 ps), so the chip's registers on the band links should be
+On top-19 eco7 that mean was 495.6 ps at SS over the top's 5,189 registers
+(ring_clk 303.7 ps; 385.5 ps at TT and 321.7 ps at FF), so the chip's registers on the band links should be
 clocked about 500 ps after core_clk reaches the block's pin, balanced with
 the block's own registers. Taken over every register of the block, the
 partitions' included, the mean is about 26 ps earlier.
@@ -70,11 +71,12 @@ partitions' included, the mean is about 26 ps earlier.
 Each lane clock is taken from its column's lane net, the net that also
 clocks the lane's 64 output flops. It passes four small delay buffers, one
 inverter and a port buffer, so its falling edge at the pin follows the
-core_clk rising edge that launches the lane word. On top-19 eco6 the lane
-clocks fell between 538.3 and 637.7 ps after the core_clk edge at SS and
-between 344.9 and 419.4 ps at FF, and the four lane clocks' falling edges at
-the pins lay within 13.4 ps of each other at SS (26.4 ps on top-19 eco2),
-inside the 250 ps that the interface allows. These
+core_clk rising edge that launches the lane word. On top-19 eco7 the lane
+clocks fell between 538.3 and 637.6 ps after the core_clk edge at SS and
+between 344.9 and 419.4 ps at FF, and the four lane clocks' latest falling
+edges at the pins lay within 13.4 ps of each other at SS, 19.4 ps at TT and
+22.4 ps at FF (26.4 ps at SS on top-19 eco2), inside the 250 ps that the
+interface allows. These
 figures come from ``doc/lane_skew.csv`` and the clock report of the same run.
 
 DAC lanes
@@ -88,9 +90,10 @@ therefore centred on the rising edge of ``lane_fclk[a]``, half a period
 the core domain is in reset the lanes carry zero and the lane clocks keep
 running.
 
-The measured skew of every bit is in :doc:`lane_skew`. On top-19 eco6 the
+The measured skew of every bit is in :doc:`lane_skew`. On top-19 eco7 the
 worst bit changed 31.5 ps before its clock's falling edge (lane 2, bit 37,
-SS) and the latest 9.0 ps after it (lane 3, bit 4, SS). Both are inside
+SS) and the latest 9.0 ps after it (lane 3, bit 4, SS); at FF the figures
+are -23.2 ps (lane 0, bit 37) and +7.5 ps (lane 3, bit 4). Both are inside
 the 40 ps that the DAC needs, and every lane is inside sign-off's tighter
 window at SS and FF, by 0.5 ps at the least (see :doc:`lane_skew`).
 
@@ -309,18 +312,16 @@ Sign-off status
 ---------------
 
 The partition ``duc_band`` is signed off (SIGNOFF PASS, run band-7). The top
-``loquat_duc`` passes the sign-off command on its sixth ECO round (run
-top-19 eco6, SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; the
-fifth round passed as well): every
-setup and hold item in func and shift at SS, TT and FF with the lane ports
-(worst setup +0.98 ps, hold +0.53 ps), port registers within 37.5 ps of
-their mean, no slew over the limit, DRC, LVS, routing, equivalence, gate
-simulation, IR drop (VDD 1.47%, VSS 1.59%) and power (243.06 mW). The block
-is not yet released. The project's own flat timing of both netlists still
-misses shift hold at FF by 1.4 ps on the ``band4_valid`` input, and its
-flat clock skew is 117.6 ps against 100 ps. Both rows are in ``signoff/pending``, with the record
-runs/top_eco456.rst. Views handed off before the release are for floor
-planning and early integration.
+``loquat_duc`` is signed off on its seventh and final ECO round (run top-19
+eco7, SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; see
+runs/final_run.rst): every setup and hold item in func and shift at SS, TT
+and FF with the lane ports (worst setup +0.98 ps, hold +0.53 ps), port
+registers within 15.2, 26.1 and 32.6 ps of their mean at SS, TT and FF, no
+slew over the limit (worst 319.8 ps at SS), DRC, LVS, routing, equivalence,
+gate simulation, IR drop (VDD 1.47%, VSS 1.59%) and power (243.06 mW). The
+project's own checks pass on the same databases: flat timing of both
+netlists in func and shift at SS, TT and FF, flat core_clk skew 86.9 ps and
+insertion 552.7 ps at SS, and the per-bit lane report.
 
 Hand-off views
 --------------
