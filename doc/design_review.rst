@@ -64,8 +64,8 @@ of the runs listed in :doc:`verification`.
        M8/M9 mesh is sized from the first measured grid.
      - sign-off ``ir`` at both levels
      - partition pass, 0.46% (band-7); top missed, VDD 2.81% and VSS 3.62%
-       (top-18); top pass, VDD 1.47% and VSS 1.59% (top-19 eco5 and eco6,
-       signed off; the same in the release run), see C2
+       (top-18); top pass, VDD 1.47% and VSS 1.59% (top-19 eco5, eco6 and
+       eco7, signed off; the same in the release run), see C2
    * - R6
      - The FIR made up the CIC's gain and droop, so a -1 dBFS tone at
        0.2 Fs_in needed 38,930 at the FIR output and clipped.
@@ -100,7 +100,9 @@ of the runs listed in :doc:`verification`.
        sign-off missed by 1.3 ps setup and 1.9 ps hold at SS (top-18);
        closed on top-19 eco5: per-bit report pass (worst -31.5 ps at SS,
        lane 2 bit 37) and sign-off lane setup +0.98 ps, hold +0.53 ps, see C3;
-       the same in the release run (every bit as in eco6)
+       the same in the release run (every bit as in eco6) and on the final
+       round, top-19 eco7 (signed off; nine rows of the per-bit table moved
+       by at most 0.1 ps)
    * - R10
      - Sign-off holds registers on port paths within 46.5 ps of the mean clock
        arrival, so a band register 60 ps early at FF passed the skew plan and
@@ -186,7 +188,7 @@ of the runs listed in :doc:`verification`.
        -8.0 ps on ``band5_valid`` after the fifth round's retrim (top-19
        eco5, signed off), whose band-input budget it counts from a mean
        arrival 26 to 27 ps earlier than sign-off's. The sixth round's
-       delay edits (top-19 eco6, the final database) bring every flat hold
+       delay edits (top-19 eco6) bring every flat hold
        to pass except 1.4 ps short in shift at FF on ``band4_valid``, whose
        hold buffer that round's removal took off; open in the own check
        (runs/top_eco456.rst), with the same figures in the release run,
@@ -194,9 +196,8 @@ of the runs listed in :doc:`verification`.
        delay cell at that register's D pin (top-19 eco7, the final round
        from commit 1aa70dc) gives +3.5 ps, and every flat hold in func and
        shift at SS, TT and FF passes; in the same run sign-off ``slack``
-       (42 of 42) and ``make scan-shift-top`` pass (runs/final_run.rst;
-       that run's top sign-off failed on ``levels`` for a procedural
-       reason given there)
+       (42 of 42) and ``make scan-shift-top`` pass, and the top's full
+       sign-off of that round gives SIGNOFF PASS (runs/final_run.rst)
    * - C2
      - Eight bump rows 25 um apart need 191.0 um, and the die is 190.62 um
        tall, so the centred outer rows are cut by 0.19 um. Dropping the cut
@@ -218,7 +219,8 @@ of the runs listed in :doc:`verification`.
        on the second round's at VDD 1.47% and VSS 1.60% with ``drc`` clean
        (run top-19 eco2). On the signed-off fifth round ``ir`` passes at VDD
        1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco5), and
-       the same on eco6 in the release run (``drc`` clean in 364 windows)
+       the same on eco6 in the release run and on the final round, top-19
+       eco7 (``drc`` clean in 364 windows, ``ir`` VDD 1.47%, VSS 1.59%)
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,

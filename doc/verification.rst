@@ -114,13 +114,14 @@ top counter_limit run                    pass; fails on the RTL with that mutati
                                          (24 counters read 65,527 instead of 65,535)
 partition output to lane pins            3 cycles on all four lanes
 top gate-level simulation                pass, synthesized and routed netlists (top-18,
-                                         top-19 eco, eco2, eco3 and eco5 in their sign-offs);
+                                         top-19 eco, eco2, eco3, eco5, eco6 and eco7 in their
+                                         sign-offs);
                                          not run on top-19. On the fifth ECO attempt it failed
                                          every test, with two trees lifted past their
                                          clock gates (runs/top_eco.rst)
 top scan shift simulation                pass, 16 chains of 2,614 to 2,616 flops, each
                                          starting with its partition's chain (top-19,
-                                         top-19 eco, eco2, eco3, eco5 and eco6)
+                                         top-19 eco, eco2, eco3, eco5, eco6 and eco7)
 top scan chain check                     106 of 106 (``make loquat_duc-check-scan``,
                                          top-19), self-test catches 4 of 4 faults
 top floor plan check                     100 of 100, clock rules included (top-19);

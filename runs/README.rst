@@ -35,6 +35,13 @@ The rows band-7 (eco7 run) and top-19 eco7 are the clean-checkout run of
 commit 1aa70dc, whose final round is round 7: the partition SIGNOFF PASS;
 the top SIGNOFF FAIL on ``levels`` only, as the stopped recipe had emptied
 the partition's report (see its record), so its figures were not recorded.
+The row top-19 eco7 (signed off) is the top's full sign-off run again on
+that build after the partition's, SIGNOFF PASS with ``--record`` (the
+figures of runs/signoff.csv). The rows band-7 and top-19 eco7 (make
+signoff) are the sign-off lines of ``make signoff`` in a clean checkout of
+commit 69c0d20 on the same build folder, where every stage was up to date
+by its stamp: both SIGNOFF PASS (not recorded; the top's ``record`` check
+compared its figures with runs/signoff.csv and passed).
 
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 run                        stage        WNS (ps)  TNS (ps)  hold (ps) overflow  DRC   area (um2)  record
@@ -78,6 +85,9 @@ top-19 eco6 (release run)  sign-off     +0.98     0.0       +0.53     -         
 top-19 eco7 trial          own checks   +1.0      -         +0.5      -         0     -           `top_eco7`_
 band-7 (eco7 run)          sign-off     +78.0     0.0       +5.75 FF  0         0     5,653       `final_run`_
 top-19 eco7                sign-off     +0.98     0.0       +0.53     -         0     5,198       `final_run`_
+top-19 eco7 (signed off)   sign-off     +0.98     0.0       +0.53     -         0     5,198       `final_run`_
+band-7 (make signoff)      sign-off     +78.0     0.0       +5.75 FF  0         0     5,653       `final_run`_
+top-19 eco7 (make signoff) sign-off     +0.98     0.0       +0.53     -         0     5,198       `final_run`_
 ========================== ============ ========= ========= ========= ========= ===== =========== ====================
 
 .. _band_synthesis: band_synthesis.rst

@@ -33,7 +33,9 @@ Result
   shift at FF +3.5 ps). ``xcheck``, the floor plan and scan checks with
   their self-tests, the scan shift simulations of both levels and ``make
   checks-selftest`` pass. ``make handoff`` built every view.
-- signoff/pending holds one row after this run, the ``levels`` miss.
+- signoff/pending held one row after this run, the ``levels`` miss; the
+  top's sign-off run again on the same build passed, and the row was
+  removed (below).
 
 How the recipe ran
 ------------------
@@ -136,6 +138,97 @@ report, ``signoff run signoff/loquat_duc.toml --only levels,power,ir -j 8
 three pass, power 243.06 mW, worst IR drop 1.59% (11.1 mV). The full top
 sign-off was not run again in this session.
 
+Top sign-off run again (SIGNOFF PASS)
+-------------------------------------
+
+In the next session the build folder was still there, with the partition's
+report of the 02:55 rerun in build/signoff/duc_band. The top's full
+sign-off was run again in the project's tree at commit c6364a7, whose
+design, constraint, flow and sign-off files equal commit 1aa70dc's (the
+commits between them change documents, signoff/pending and the diagnostic
+scripts clock_report.tcl and clock_ends.tcl, which no stage and no
+sign-off check reads), on the same build, 03:33 to 04:07 UTC::
+
+    signoff run signoff/loquat_duc.toml --record -j 8
+
+It passed every check but ``levels``, whose only failed item was the
+pending row itself (``nothing fails under the pending row
+loquat_duc:levels:duc_band: remove the row``); the partition's report now
+said PASS. The row was removed, leaving signoff/pending empty, and the same
+command was run again, 04:07 to 04:52 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  power        5 of 5 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed, 1341 s
+    PASS  drc          3 of 3 items passed, 2456 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_lane_samples_per_cycle=2 bench_cycles=11671 synth_cells=24778 die_area_um2=1.7216e+05 core_area_um2=1.6931e+05 cell_area_um2=5198 wire_length_um=3.1888e+05 power_mw=243.06 period_ns=0.93 setup_slack_ns=0.000979 hold_slack_ns=0.00053 timed_endpoints=23708 exceptions=19 excepted_endpoints=932 max_delays_ns=4.93 multicycles=-1
+    SIGNOFF PASS loquat_duc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every item text of the two runs is the same, ``levels`` aside. The
+figures are recorded in runs/signoff.csv; against round 6's record only the
+cell area (5,197.97 against 5,197.36 um2), the power (243.061 against
+243.056 mW) and the wire length (318,879 against 318,849 um) changed.
+
+=================================== ============================ ============================
+sign-off item (top)                 round 6 (release run)        round 7 (this run)
+=================================== ============================ ============================
+slack, worst setup / hold           +0.98 / +0.53 ps (lanes)     +0.98 / +0.53 ps (lanes)
+register setup func SS / TT / FF    not read here                +16.4 / +154.3 / +229.9 ps
+register hold func SS / TT / FF     not read here                +12.2 / +13.4 / +10.0 ps
+port registers SS / TT / FF         31.7 / 35.7 / 37.5 ps        15.2 / 26.1 / 32.6 ps (limit 46.5)
+clock pin slew at TT                53.9 ps                      53.9 ps (limit 60)
+worst signal slew                   319.8 ps                     319.8 ps at SS (limit 320)
+IR drop VDD / VSS                   1.47% / 1.59%                1.47% (10.3 mV) / 1.59% (11.1 mV)
+power                               243.06 mW                    243.06 mW
+DRC (364 windows)                   clean, 3,623 s               clean, 2,456 s
+=================================== ============================ ============================
+
+``make signoff`` at commit 69c0d20
+----------------------------------
+
+Commit 69c0d20 records the passing sign-off and empties signoff/pending.
+A fresh clone of it was made at the path of the run's clone, with build/
+linked to the same build folder and ``../shared`` present (so ``lock``
+compares), and ``make signoff SIGNOFF_JOBS=8 TOP_THREADS=14`` ran there,
+04:52 to 06:05 UTC:
+
+- Every flow stage of both levels, round 7 included, printed ``up to
+  date``: their stamps hash the inputs' content, and no input changed.
+- ``SIGNOFF PASS duc_band: 27 passed`` (``lock`` not applicable there, as
+  that line started before ``../shared`` was linked) and ``SIGNOFF PASS
+  loquat_duc: 30 passed``, ``lock`` and ``record`` (18 of 18 figures as in
+  runs/signoff.csv) among them; DRC clean on 364 windows in 2,751 s, and no
+  M4.W.3 to M7.W.3 marker in its full list of markers.
+- ``xcheck``, the floor plan checks of both levels with the top's self-test,
+  the top's scan check (self-test included), the scan shift self-test and
+  simulations (partition 2 chains, top 16 chains of 2,614 to 2,616 flops),
+  ``make checks-selftest`` (four spoiled inputs, each failed as it must)
+  and ``make checks`` all passed, with the own-check figures of the table
+  below, line for line.
+
+Release runs
+------------
+
+In the project's tree at commit 69c0d20, on the same build:
+
+- ``signoff run signoff/duc_band.toml --release -j 4 --out
+  build/signoff_release/duc_band`` (05:00 to 05:15): **SIGNOFF PASS**, 28
+  checks, ``record`` 15 of 15, band-7's figures; IR 0.46% VDD, 0.42% VSS.
+- ``signoff run signoff/loquat_duc.toml --release -j 6 --out
+  build/signoff_release/loquat_duc`` (05:15 to 06:13, beside ``make
+  signoff``): **SIGNOFF PASS**, 30 checks, ``record`` 18 of 18; its
+  ``levels`` check read the partition's release report. DRC clean on 364
+  windows in 3,485 s.
+
 Own checks
 ----------
 
@@ -174,7 +267,8 @@ of 2,614 to 2,616 flops, SCAN_SHIFT PASS.
 Not run
 -------
 
-- ``signoff run --release`` at either level.
+- ``make handoff`` was not run again after the run of commit 1aa70dc; no
+  input of the views changed since.
 - The layout picture was drawn again from eco7's database by
   scripts/layout_png.py; at 1600 x 400 pixels it is byte for byte the
   picture of eco6, so runs/top_route.png did not change.
