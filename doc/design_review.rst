@@ -261,4 +261,6 @@ of the runs listed in :doc:`verification`.
        364 windows (run top-19 m9), nor on top-19 eco and top-19 eco2, whose
        rerouted clock nets take the default width, nor on the signed-off
        top-19 eco5 (its sampled ``drc``), nor on eco6 in the release run,
-       whose floor plan check and its self-test pass too
+       whose floor plan check and its self-test pass too, nor in the full
+       marker list of the final round's ``drc`` (top-19 eco7, ``make
+       signoff`` at commit 69c0d20, runs/final_run.rst)

@@ -164,7 +164,7 @@ while a 14-thread detailed route shared the machine, on commit 9b2f503 in
 fe3d4a3 in 1,798 s beside a sign-off run, and on commit 7cf39d4 in
 1,965 s (33 minutes) beside the top's full sign-off run, and on commit
 67b81a3 in 1,719 s (29 minutes) beside the partition's flow, and on commit
-245be74 in 1,434 s (24 minutes) beside the top's route and first ECO round, and on commit 85b1270 in 1,381 s (23 minutes) beside a trial ECO round. The top's floor plan check needs the top placed, so it
+245be74 in 1,434 s (24 minutes) beside the top's route and first ECO round, and on commit 85b1270 in 1,381 s (23 minutes) beside a trial ECO round, and on commit 9ac190a in 1,065 s (18 minutes) on an idle machine. The top's floor plan check needs the top placed, so it
 runs in `make signoff`, not in CI.
 
 ## Building
