@@ -62,8 +62,9 @@ and final ECO round of the routed top, with a flat skew of 86.9 ps over all
 41,837 core_clk flops (571.6 ps and 117.6 ps on top-19 eco6, 581.9 ps on
 top-19 eco2, 610.2 ps on top-19). The block's input and output budgets are
 counted from the mean core_clk arrival at its registers, not from the pin.
-On top-19 eco7 that mean was 495.6 ps at SS over the top's 5,189 registers
-(ring_clk 303.7 ps; 385.5 ps at TT and 321.7 ps at FF), so the chip's registers on the band links should be
+On top-19 eco7 that mean was 495.6 ps at SS, 385.5 ps at TT and 321.7 ps
+at FF over the top's 5,189 registers (ring_clk 303.7 ps at SS; own clock
+report), so the chip's registers on the band links should be
 clocked about 500 ps after core_clk reaches the block's pin, balanced with
 the block's own registers. Taken over every register of the block, the
 partitions' included, the mean is about 26 ps earlier.

@@ -105,12 +105,13 @@ How the top was closed (each step has its run record in [runs/](runs/README.rst)
   ([runs/top_eco7.rst](runs/top_eco7.rst)) brings the flat skew from
   117.6 ps to 86.9 ps and the last flat shift hold from -1.4 ps to +3.5 ps.
   Rounds 5, 6 and 7 each gave SIGNOFF PASS.
-- The build folder was lost with its machine three times. Each rebuild from
-  the committed files ([runs/rebuild.rst](runs/rebuild.rst),
-  [runs/release_run.rst](runs/release_run.rst),
-  [runs/final_run.rst](runs/final_run.rst)) reproduced every stage: the
-  partition's figures, the top's route (0 violations, 315,610 um) and the
-  cell counts of every ECO round.
+- The build folder was lost with its machine four times. The last three
+  rebuilds from the committed files reproduced every stage they ran: the
+  partition's figures, the top's route (315,610 um of wire) and the cell
+  counts of each ECO round they reached: rounds 1 and 2 in
+  [runs/rebuild.rst](runs/rebuild.rst), 1 to 6 in
+  [runs/release_run.rst](runs/release_run.rst) and 1 to 7 in
+  [runs/final_run.rst](runs/final_run.rst).
 - The last full clean-checkout run (commit 1aa70dc, empty build folder, 21:28
   to 02:34 on a 15-core machine) first gave the top SIGNOFF FAIL on
   `levels` alone: the recipe had been stopped after round 7, too late, and
