@@ -65,7 +65,8 @@ of the runs listed in :doc:`verification`.
      - sign-off ``ir`` at both levels
      - partition pass, 0.46% (band-7); top missed, VDD 2.81% and VSS 3.62%
        (top-18); top pass, VDD 1.47% and VSS 1.59% (top-19 eco5, eco6 and
-       eco7, signed off; the same in the release run), see C2
+       eco7, signed off; the same in the release run), see C2; estimates,
+       because the SRAMs' power comes from their abstract typical view
    * - R6
      - The FIR made up the CIC's gain and droop, so a -1 dBFS tone at
        0.2 Fs_in needed 38,930 at the FIR output and clipped.
@@ -220,7 +221,8 @@ of the runs listed in :doc:`verification`.
        (run top-19 eco2). On the signed-off fifth round ``ir`` passes at VDD
        1.47% and VSS 1.59% and ``drc`` is clean (run top-19 eco5), and
        the same on eco6 in the release run and on the final round, top-19
-       eco7 (``drc`` clean in 364 windows, ``ir`` VDD 1.47%, VSS 1.59%)
+       eco7 (``drc`` clean in 364 windows, ``ir`` VDD 1.47%, VSS 1.59%;
+       the drop figures are estimates, as in R5)
    * - C3
      - On lane 3 at SS in top-18, the lane port setup and hold slacks add up
        to -3.2 ps. Moving the forwarded clock only trades one for the other,

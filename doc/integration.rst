@@ -206,7 +206,8 @@ Each of the eight streams has a valid/ready link on core_clk. A sample
 rising edge at which ``band<s>_valid`` and ``band<s>_ready`` are both 1.
 ``band<s>_ready`` comes from a flop and is low while the core domain is in
 reset. The upstream must average one sample per slot of five core_clk cycles
-(215.04 MS/s per stream). A four-entry FIFO per stream absorbs up to one slot
+(215.04 MS/s per stream) and must never let a started stream owe more than
+seven samples. A four-entry FIFO per stream absorbs up to one slot
 of arrival jitter, and a stream starts once two samples are waiting. The
 start, underflow and catch-up rules are in :doc:`plan`.
 
@@ -316,13 +317,22 @@ The partition ``duc_band`` is signed off (SIGNOFF PASS, run band-7). The top
 ``loquat_duc`` is signed off on its seventh and final ECO round (run top-19
 eco7, SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; see
 runs/final_run.rst): every setup and hold item in func and shift at SS, TT
-and FF with the lane ports (worst setup +0.98 ps, hold +0.53 ps), port
-registers within 15.2, 26.1 and 32.6 ps of their mean at SS, TT and FF, no
-slew over the limit (worst 319.8 ps at SS), DRC, LVS, routing, equivalence,
-gate simulation, IR drop (VDD 1.47%, VSS 1.59%) and power (243.06 mW). The
-project's own checks pass on the same databases: flat timing of both
-netlists in func and shift at SS, TT and FF, flat core_clk skew 86.9 ps and
-insertion 552.7 ps at SS, and the per-bit lane report.
+and FF with the lane ports (worst setup +0.98 ps, hold +0.53 ps; estimates
+on the paths at the SRAM pins), port registers within 15.2, 26.1 and 32.6 ps
+of their mean at SS, TT and FF, no slew over the limit (worst 319.8 ps at
+SS), DRC, LVS, routing, equivalence, gate simulation, IR drop (VDD 1.47%,
+VSS 1.59%, an estimate) and power (243.06 mW, an estimate). The project's
+own checks pass on the same databases: flat timing of both netlists in func
+and shift at SS, TT and FF (estimates on the paths at the SRAM pins), flat
+core_clk skew 86.9 ps and insertion 552.7 ps at SS, and the per-bit lane
+report.
+
+The estimates rest on the delay-line SRAM's single abstract Liberty view, at
+typical (tt_1.0_25.0: 0.7 V, 25 C), which every timing run of the top loads
+at SS and FF as well, with a 10% derate. The paths at the SRAM pins are the
+address, data and enable registers into the macro and the macro's read into
+the read registers. Power and IR drop take the SRAMs' power from the same
+view.
 
 Hand-off views
 --------------

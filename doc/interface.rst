@@ -60,7 +60,8 @@ cycle count as an underflow, and the pushed sample waits for the next slot. A
 full FIFO cannot be pushed, because ready is 0, and a pop in that cycle makes
 ready 1 in the next.
 
-The upstream must average one sample per slot. The start and catch-up rules in
+The upstream must average one sample per slot and must never let a started
+stream owe more than seven samples. The start and catch-up rules in
 :doc:`plan` (section Band input and delay line) decide which sample each slot
 uses.
 
@@ -94,9 +95,10 @@ port                            dir   function
 ``scan_out[1:0]``               out   scan chain outputs, stitched in the layout
 =============================== ===== ==================================================
 
-Every input is registered at the pin. The cycle after ``s_valid`` is 1 at the
-pin is the partition's slot boundary, in which the registered sample is the new
-FIR input. The top drives ``s_valid`` at the same phase to every partition and
+Every input is registered at the pin. The partition takes ``s_valid`` and
+ring bytes from the first cycle after ``rst_n`` is sampled high. The cycle
+after ``s_valid`` is 1 at the pin is the partition's slot boundary, in which
+the registered sample is the new FIR input. The top drives ``s_valid`` at the same phase to every partition and
 aligns its own column nodes to the same boundary.
 
 Slot timing at the top
@@ -112,8 +114,8 @@ phase action
 2     SRAM read at (write pointer - D) with the active D
 3     read register loads, encoded sample written at the write pointer, pointer advances
 4     decoded sample and ``s_valid`` at the partition pins
-0     partition registers the sample (next slot's boundary), ECC error flags registered
-1     ECC_SINGLE or ECC_DOUBLE increments for an error in the word of phase 4
+0     partition registers the sample (next slot's boundary), ECC_SINGLE or
+      ECC_DOUBLE increments for an error in the word of phase 4
 ===== ========================================================================
 
 Register ring
@@ -152,9 +154,11 @@ A node acts on a frame as follows:
 * address it does not have, or a write to a read-only register: error is set
   and nothing changes.
 
-A broadcast write is executed by every node that has the address, whatever the
-hop count, and sets ack. A broadcast frame never gets the error flag from a
-node, and a broadcast read is executed by no node. Reads of write-only
+A broadcast write is executed by every node that has the address as a
+writable register, whatever the hop count, and sets ack. A broadcast write to
+a read-only register or counter changes nothing and sets neither ack nor
+error. A broadcast frame never gets the error flag from a node, and a
+broadcast read is executed by no node. Reads of write-only
 registers return zero.
 
 Bridges and pass-through
@@ -171,14 +175,15 @@ completes within one frame time, so back-to-back frames never wait.
 
 While the core domain is in reset, the ring side passes frames from west to
 east itself. It subtracts 13 from the hop count, as the 13 nodes would have
-done, and sets the error flag on a frame whose count is below 13, since that
-frame was meant for this block. The choice between pass-through and the
-handshake is made once per frame, when its last byte arrives, so no frame is
-cut. When the ring side sees the core enter reset with a request raised, it
+done, and sets the error flag on a frame whose count is below 13, broadcast
+frames included, since that frame was meant for this block. The choice
+between pass-through and the handshake is made once per frame, when its last
+byte arrives, so no frame is cut. When the ring side sees the core enter reset with a request raised, it
 withdraws the request and sends that frame east under the pass-through rules,
 and it raises a new request only after acknowledge is low. While the ring
 domain is in reset, the core side drops frames that reach the east bridge and
-starts no new frame at the west bridge. A frame already inside the core when
+starts no new frame at the west bridge. A clear-on-read read among them has
+still cleared its counter. A frame already inside the core when
 the core reset is asserted is lost.
 
 Ring latencies
@@ -214,7 +219,8 @@ Registers
 
 Most registers are staged: a write lands in a staging register, and the apply
 copies every staging register to its active register in the same cycle in
-every node. A read returns the staging value. Counters are 16 bits, saturate,
+every node. A read returns the staging value. Bits outside a register's
+fields are ignored on write and read as 0. Counters are 16 bits, saturate,
 and clear when read. A node samples a read in the cycle in which the address
 byte has reached its second stage, and a write takes effect at the end of the
 cycle in which the last data byte has reached its first stage. A read in the cycle in which a counter increments returns
@@ -228,7 +234,8 @@ and waits for the next apply. The first FIR input sample that uses the new
 coefficients is the one registered in the boundary cycle, and the first output
 pair of that sample's slot (CIC outputs u[10n] and u[10n+1]) is the first one
 mixed with the new FCW and PHASE. If the new NCO_CTRL has bit 0 set, the phase
-accumulator is zero for that pair.
+accumulator is zero for that pair. Otherwise the accumulator steps into that
+pair by 2 x the old FCW, so the phase stays continuous.
 
 Control node (node 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -264,9 +271,11 @@ address    name           access  function
 ========== ============== ======= ==================================================
 
 ECC_INJECT flips the enabled bits (0 to 38) of the next word written to the
-SRAM, and its enables clear in that cycle. A bit number above 38 flips nothing.
+SRAM, and its enables clear in that cycle. A bit number above 38 flips nothing,
+and a bit named by both fields is flipped once. A write that takes effect in
+the cycle of an SRAM write applies to the next word.
 While training is active, the lane sends word A first and then alternates B,
-A, B, starting with the apply that sets TRAIN_CTRL bit 0.
+A, B. Every apply with TRAIN_CTRL bit 0 set starts the sequence again with A.
 
 Partition (nodes 2, 3, 5, 6, 8, 9, 11, 12)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,6 +324,10 @@ first ``ring_rx_sof`` accepted after ring reset                2
 
 A frame whose ``sof`` arrives at ring edges 0 or 1 after the ring reset is
 ignored as a whole, because the ring side is still in reset then.
+
+A ring reset still asserted at core edge 4 after the core reset's release
+sets STATUS bit 0, one released before edge 2 does not, and one released in
+between may or may not.
 
 Latencies
 ---------

@@ -45,7 +45,9 @@ FIFO empty, it writes a zero sample, counts an underflow and records that it
 owes one sample. At each later pop that finds at least two samples while a
 sample is owed, the oldest sample is dropped, the next one is used, and the
 debt falls by one. This puts the stream back on its old timing after an
-upstream gap. The debt saturates at 7. A stream that has not started writes
+upstream gap. The debt saturates at 7. An underflow that comes while seven
+samples are owed is not recovered and leaves the stream one slot later until
+the next core reset. A stream that has not started writes
 zero samples and counts nothing.
 
 The popped sample is protected by a Hsiao (39,32) SEC-DED code and written to
@@ -54,7 +56,8 @@ slot. In an earlier cycle of the same slot, the word at (write pointer - D) is
 read, with D the stream's delay from 1 to 2,048. Reading before writing means
 that D = 2,048 returns the word that is about to be replaced. A fill counter
 counts writes since reset and saturates at 2,048. While it is below D, the read
-sample is forced to zero, so an unwritten word is never used. The counter
+sample is forced to zero and its ECC errors are not counted, so an unwritten
+word is never used. The counter
 restarts only with the core reset, so a change of D never mutes a running
 stream. A sample written in slot m therefore reaches the partition in slot
 m + D.
@@ -122,7 +125,7 @@ taps  COEF0 to COEF(U-1)               DC gain   ripple     FIR peak  FIR gain
 Note that with 7 taps the FIR gain rises to 1.07 above 0.35 Fs_in, outside the
 passband, so a full-scale tone there can saturate the FIR and is counted. A
 full-scale DC step with no ramp also overshoots through the FIR and saturates
-the CIC output for 11 cycles. Full-scale complex tones at DC, 0.2 Fs_in and
+11 CIC output samples (6 cycles of CIC_SAT). Full-scale complex tones at DC, 0.2 Fs_in and
 0.25 Fs_in with a short onset do not saturate anywhere.
 
 CIC
@@ -358,7 +361,8 @@ uncertainty and a 5% derate on cells and nets (10% on the SRAMs, whose views
 are typical only), which leaves about 750 ps of logic per stage after
 clock-to-output, the scan multiplexer and setup. The mixer's multipliers take
 three stages, and the 32-bit loops one stage each. The SRAM's 218 ps
-clock-to-output (240 ps with its derate) goes into a register about 20 um
+clock-to-output (240 ps with its derate), an estimate read from its typical
+view, goes into a register about 20 um
 away.
 
 **Partition.** Synthesis at 930 ps with NTAPS = 7 gives 5,247 um2 in 40,958

@@ -433,7 +433,7 @@ def main():
     step = chain_exact(taps, 0.0, 0.0, 0, ramp=0)
     print()
     print(f"A full-scale DC step without onset peaks at {step['cic_peak']} at the CIC "
-          f"output ({step['cic_sat']} saturated cycles).")
+          f"output ({step['cic_sat']} saturated samples).")
     print()
 
     if args.check:

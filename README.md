@@ -26,11 +26,19 @@ top-19 eco7, built by the clean-checkout run of commit 1aa70dc
 recorded in [runs/signoff.csv](runs/signoff.csv). The filter rows come from
 the model script and the coverage row from CI.
 
+The delay-line SRAM (`fakeram7_2048x39`) has a single abstract Liberty view,
+at typical (tt_1.0_25.0: 0.7 V, 25 C), which every timing run of the top
+loads at SS and FF as well, with a 10% derate. Figures marked *estimate*
+rest on that view: the timing of the paths at the SRAM pins (the address,
+data and enable registers into the macro, and the macro's read into the read
+registers) at every corner, and the top's power and IR drop, whose SRAM
+share it gives.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 930 ps at SS | partition: setup +78.0 ps at SS, hold +5.75 ps at FF | band-7 |
-| | | top: every sign-off slack item passes in func and shift at SS, TT and FF, the lane ports included (worst setup +0.98 ps, hold +0.53 ps) | top-19 eco7 |
-| | | flat, both netlists (own): setup passes everywhere (worst +1.0, +3.0, +2.5 ps in func at SS, TT, FF); hold passes in func (+0.5, +6.6, +4.9 ps) and shift (+20.2, +12.8, +3.5 ps) at SS, TT and FF | top-19 eco7 |
+| | | top: every sign-off slack item passes in func and shift at SS, TT and FF, the lane ports included (worst setup +0.98 ps, hold +0.53 ps); paths at the SRAM pins: *estimate* | top-19 eco7 |
+| | | flat, both netlists (own): setup passes everywhere (worst +1.0, +3.0, +2.5 ps in func at SS, TT, FF); hold passes in func (+0.5, +6.6, +4.9 ps) and shift (+20.2, +12.8, +3.5 ps) at SS, TT and FF; paths at the SRAM pins: *estimate* | top-19 eco7 |
 | lane throughput | 2.0 samples per lane per cycle | 2.0 | top bench, workload |
 | partition output to lane pins | at most 4 cycles, equal on all lanes | 3 cycles on all four lanes | top bench on the RTL; `make check-netlist` (top-19) |
 | partition cells | planned 27,000, size ratio 1.5 | 40,958 after synthesis | band-7 |
@@ -47,7 +55,7 @@ the model script and the coverage row from CI.
 | lane window | every bit within 40 ps of its forwarded clock | own per-bit report: all 256 bits within 40 ps at SS and FF, worst -31.5 ps at SS (lane 2, bit 37) and -23.2 ps at FF (lane 0, bit 37); every lane inside sign-off's window at both corners, tightest margin 0.5 ps (sign-off lane output slack +0.98 ps setup, +0.53 ps hold) | top-19 eco7 |
 | clock pin slew | 60 ps at TT | partition 22.2 ps; top 53.9 ps | band-7, top-19 eco7 |
 | signal slew | 320 ps | top: no pin over; worst 319.8 ps at SS (`_35956_/A1`) | top-19 eco7 |
-| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47% (10.3 mV), VSS 1.59% (11.1 mV) | band-7, top-19 eco7 |
+| static IR drop | 0.5% in a partition, 2.5% at the top | partition 0.46%; top VDD 1.47% (10.3 mV), VSS 1.59% (11.1 mV), *estimate* | band-7, top-19 eco7 |
 | DRC, LVS | clean | partition clean; top DRC clean (sign-off `drc`, 364 windows, 2,456 s), LVS and routing clean | band-7, top-19 eco7 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 100% and 98.6% | CI |
 
@@ -61,12 +69,15 @@ top in [runs/top_closure.rst](runs/top_closure.rst). The lane report is
 ## Status
 
 Both levels are signed off on their final databases, and the project's own
-checks pass on the same databases. signoff/pending is empty.
+checks pass on the same databases. The top's timing at the SRAM pins, power
+and IR drop are estimates (see Targets and results). signoff/pending is
+empty.
 
 - The partition `duc_band` passes sign-off (SIGNOFF PASS, run band-7, 27
   checks in a clone outside the project's tree, 28 with the lock check).
 - The top `loquat_duc` passes sign-off on its seventh and final ECO round
-  (SIGNOFF PASS, 29 checks, run top-19 eco7): `signoff run
+  (SIGNOFF PASS, 29 checks, run top-19 eco7; timing at the SRAM pins, power
+  and IR drop are estimates): `signoff run
   signoff/loquat_duc.toml --record` on the build of the clean-checkout run
   of commit 1aa70dc ([runs/final_run.rst](runs/final_run.rst)), figures in
   [runs/signoff.csv](runs/signoff.csv).
@@ -131,8 +142,8 @@ partition report:
 | level | verdict | figures |
 |---|---|---|
 | partition `duc_band` | SIGNOFF PASS (release), 28 checks | setup +78.0 ps at SS, hold +5.75 ps at FF, 22.469 mW, 5,653.3 um2, IR 0.46% |
-| top `loquat_duc` | SIGNOFF PASS (release), 30 checks | setup +0.98 ps, hold +0.53 ps (lane ports); port registers 15.2 / 26.1 / 32.6 ps at SS / TT / FF; IR VDD 1.47%, VSS 1.59%; 243.06 mW; DRC clean on 364 windows (3,485 s); `record` 18 of 18 |
-| own checks (`make checks` in `make signoff`) | pass | flat skew 86.9 ps, insertion 552.7 ps at SS; flat setup and hold pass in func and shift at SS, TT and FF; lane report: all 256 bits within 40 ps |
+| top `loquat_duc` | SIGNOFF PASS (release), 30 checks | setup +0.98 ps, hold +0.53 ps (lane ports); paths at the SRAM pins: *estimate*; port registers 15.2 / 26.1 / 32.6 ps at SS / TT / FF; IR VDD 1.47%, VSS 1.59%, *estimate*; 243.06 mW, *estimate*; DRC clean on 364 windows (3,485 s); `record` 18 of 18 |
+| own checks (`make checks` in `make signoff`) | pass | flat skew 86.9 ps, insertion 552.7 ps at SS; flat setup and hold pass in func and shift at SS, TT and FF (paths at the SRAM pins: *estimate*); lane report: all 256 bits within 40 ps |
 | hand-off views (`make handoff`) | built, lane SDC check passed, in the run of commit 1aa70dc (runs/final_run.rst) | see Hand-off views |
 
 The hand-off views were built from the same databases by the run of commit
