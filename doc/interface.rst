@@ -98,8 +98,9 @@ port                            dir   function
 Every input is registered at the pin. The partition takes ``s_valid`` and
 ring bytes from the first cycle after ``rst_n`` is sampled high. The cycle
 after ``s_valid`` is 1 at the pin is the partition's slot boundary, in which
-the registered sample is the new FIR input. The top drives ``s_valid`` at the same phase to every partition and
-aligns its own column nodes to the same boundary.
+the registered sample is the new FIR input. The top drives ``s_valid`` at the
+same phase to every partition and aligns its own column nodes to the same
+boundary.
 
 Slot timing at the top
 ----------------------
@@ -176,14 +177,14 @@ completes within one frame time, so back-to-back frames never wait.
 While the core domain is in reset, the ring side passes frames from west to
 east itself. It subtracts 13 from the hop count, as the 13 nodes would have
 done, and sets the error flag on a frame whose count is below 13, broadcast
-frames included, since that frame was meant for this block. The choice
-between pass-through and the handshake is made once per frame, when its last
-byte arrives, so no frame is cut. When the ring side sees the core enter reset with a request raised, it
-withdraws the request and sends that frame east under the pass-through rules,
-and it raises a new request only after acknowledge is low. While the ring
-domain is in reset, the core side drops frames that reach the east bridge and
-starts no new frame at the west bridge. A clear-on-read read among them has
-still cleared its counter. A frame already inside the core when
+frames included, since that frame was meant for this block. The choice between
+pass-through and the handshake is made once per frame, when its last byte
+arrives, so no frame is cut. When the ring side sees the core enter reset with
+a request raised, it withdraws the request and sends that frame east under the
+pass-through rules, and it raises a new request only after acknowledge is low.
+While the ring domain is in reset, the core side drops frames that reach the
+east bridge and starts no new frame at the west bridge. A clear-on-read read
+among them has still cleared its counter. A frame already inside the core when
 the core reset is asserted is lost.
 
 Ring latencies

@@ -125,8 +125,9 @@ taps  COEF0 to COEF(U-1)               DC gain   ripple     FIR peak  FIR gain
 Note that with 7 taps the FIR gain rises to 1.07 above 0.35 Fs_in, outside the
 passband, so a full-scale tone there can saturate the FIR and is counted. A
 full-scale DC step with no ramp also overshoots through the FIR and saturates
-11 CIC output samples (6 cycles of CIC_SAT). Full-scale complex tones at DC, 0.2 Fs_in and
-0.25 Fs_in with a short onset do not saturate anywhere.
+11 CIC output samples (6 cycles of CIC_SAT), as the same script prints.
+Full-scale complex tones at DC, 0.2 Fs_in and 0.25 Fs_in with a short onset
+do not saturate anywhere.
 
 CIC
 ~~~

@@ -275,6 +275,8 @@ def chain_exact(taps, tone, start_phase, fcw, ramp=CHAIN_RAMP):
     return {
         "fir_sat": int(np.sum(fir_sat_i | fir_sat_q)),
         "cic_sat": int(np.sum(cic_sat_i | cic_sat_q)),
+        # CIC_SAT counts cycles, each the output pair (2m, 2m+1)
+        "cic_sat_cycles": int(np.sum((cic_sat_i | cic_sat_q).reshape(-1, 2).any(axis=1))),
         "mix_sat": int(np.sum(mix_sat_i | mix_sat_q)),
         "fir_peak": int(max(np.abs(y_i).max(), np.abs(y_q).max())),
         "cic_peak": int(max(np.abs(w_i).max(), np.abs(w_q).max())),
@@ -433,7 +435,8 @@ def main():
     step = chain_exact(taps, 0.0, 0.0, 0, ramp=0)
     print()
     print(f"A full-scale DC step without onset peaks at {step['cic_peak']} at the CIC "
-          f"output ({step['cic_sat']} saturated samples).")
+          f"output ({step['cic_sat']} saturated samples in {step['cic_sat_cycles']} cycles "
+          f"of CIC_SAT).")
     print()
 
     if args.check:
