@@ -326,9 +326,9 @@ first ``ring_rx_sof`` accepted after ring reset                2
 A frame whose ``sof`` arrives at ring edges 0 or 1 after the ring reset is
 ignored as a whole, because the ring side is still in reset then.
 
-A ring reset still asserted at core edge 4 after the core reset's release
-sets STATUS bit 0, one released before edge 2 does not, and one released in
-between may or may not.
+A ring reset whose ring edge 1 comes after core edge 4 of the core reset's
+release sets STATUS bit 0, one whose ring edge 1 comes before core edge 2 does
+not, and one in between may or may not.
 
 Latencies
 ---------
