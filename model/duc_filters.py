@@ -272,11 +272,13 @@ def chain_exact(taps, tone, start_phase, fcw, ramp=CHAIN_RAMP):
     phase = np.arange(len(w_i), dtype=np.int64) * fcw
     sine, cosine = nco(phase)
     (m_i, mix_sat_i), (m_q, mix_sat_q) = mixer_exact(w_i, w_q, sine, cosine)
+    cic_sat = cic_sat_i | cic_sat_q
+    # CIC_SAT counts cycles, each the output pair (2m, 2m+1)
+    cic_sat_pairs = cic_sat.reshape(-1, 2).any(axis=1)
     return {
         "fir_sat": int(np.sum(fir_sat_i | fir_sat_q)),
-        "cic_sat": int(np.sum(cic_sat_i | cic_sat_q)),
-        # CIC_SAT counts cycles, each the output pair (2m, 2m+1)
-        "cic_sat_cycles": int(np.sum((cic_sat_i | cic_sat_q).reshape(-1, 2).any(axis=1))),
+        "cic_sat": int(np.sum(cic_sat)),
+        "cic_sat_cycles": int(np.sum(cic_sat_pairs)),
         "mix_sat": int(np.sum(mix_sat_i | mix_sat_q)),
         "fir_peak": int(max(np.abs(y_i).max(), np.abs(y_q).max())),
         "cic_peak": int(max(np.abs(w_i).max(), np.abs(w_q).max())),
